@@ -1,0 +1,427 @@
+ETU specification
+=================
+
+Design
+------
+
+The ETU (clock edge transport unit) keeps every chip of a multi-device
+emulation system stepping on the same edges of the emulated design's clocks.
+A step is one edge time of the emulated design. Its record holds a 40-bit
+virtual time and the mask of the design clocks that change at that time.
+Every chip is programmed with the same clock table, so every ETU computes the
+same sequence of records, and record ``s`` belongs to step ``s``.
+
+Each chip has one ETU. It connects to the fabric router through eight
+credit-based links and to the chip's own emulation cores through a 256-bit
+local input bus and a 256-bit local output bus. Between two edges the cores
+exchange cross-partition signal frames with the other chips over the links.
+The barrier releases one step at a time. A release of step ``s`` sends a step
+token ``s`` on every active link, and once every frame of step ``s-1`` has been
+delivered to the cores, an edge beat with record ``s`` tells the cores to
+apply the edge.
+
+The block is one flat level named ``etu``. ``DESIGN_CLOCKS`` sets the number
+of design clocks ``N``. It is 16 in this implementation, within the accepted
+range of 12 to 20. Ports and registers are given in the ETU interface manual.
+The floorplan, power grid and clock tree are given in the ETU floorplan
+manual.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - clock
+   * - ``etu``
+     - top level, clock muxes, reset synchronizers
+     - all
+   * - ``etu_merge``
+     - next edge time of each design clock, minimum over all clocks, edge
+       mask, record, clock table commit
+     - ``clk_core``
+   * - ``etu_schedule``
+     - two schedule banks, record ring of 512 entries, prefetch of the next
+       two records for the barrier, write buffer
+     - ``clk_core``
+   * - ``etu_barrier``
+     - last token step of each link, local mark, all-arrived test, step
+       counter, enable changes, token and edge beat requests
+     - ``clk_core``
+   * - ``etu_link`` (8)
+     - ingress register, flit decode, frame write, credit return, egress
+       queue, credit counter, egress register
+     - ``clk_core``
+   * - ``etu_frame_buffer`` (8)
+     - one 128x64 register file macro and the step index table of its link
+     - ``clk_core``
+   * - ``etu_local_out``
+     - four output lanes, lane ``j`` reads the buffers of links ``2j`` and
+       ``2j+1``, edge beats
+     - ``clk_core``
+   * - ``etu_local_in``
+     - four input lanes, lane ``j`` feeds the egress queues of links ``2j``
+       and ``2j+1``, end-of-step mark
+     - ``clk_core``
+   * - ``etu_axi``
+     - AXI4-Lite slave, one access at a time into the core domain
+     - ``clk_cfg``
+   * - ``etu_config``
+     - register file, shadow clock table, error flags, status
+     - ``clk_core``
+   * - ``etu_mbist``
+     - March C- test of all ten macros through collars at their pins
+     - ``clk_core``
+   * - ``etu_tac``
+     - test access controller: starts BIST, holds the functional units in
+       reset during it and ends it with a core reset
+     - ``clk_core``
+   * - ``etu_capture``
+     - capture clock control in test mode
+     - its own clock
+   * - ``etu_sram_frame``, ``etu_sram_schedule``
+     - macro wrappers with BIST collar, clock gates and shift hold
+     -
+   * - ``etu_clock_gate``, ``etu_clock_mux``, ``etu_sync``
+     - wrappers of the ICG cell, the clock mux and the two-stage
+       synchronizer
+     -
+
+Edge merge engine
+-----------------
+
+Design clock ``i`` is described by its high time ``H[i]``, low time ``L[i]``
+(each from 1 to 2^39-1), its phase ``P[i]`` (40 bits, the virtual time of its
+first rising edge) and its enable. An enabled clock starts low. Its edges
+fall at ``P``, ``P+H``, ``P+H+L``, ``P+2H+L`` and so on, rising and falling
+in turn. Time is taken modulo 2^40.
+
+Each record is computed as follows. Let ``T[i]`` be the next edge time of
+clock ``i``. The record time ``t`` is the minimum of ``T[i]`` over the enabled
+clocks, and the mask holds every enabled clock with ``T[i] = t``. Each clock
+in the mask then advances ``T[i]`` by ``H[i]`` if the edge was rising and by
+``L[i]`` if it was falling, and toggles its level. Times are ordered by the
+sign of their 40-bit difference (``a`` before ``b`` when bit 39 of ``a-b`` is
+set), so the order survives the wrap of virtual time. This holds while every
+next time lies within 2^39 of every other, which the limits on ``H`` and ``L``
+ensure once all clocks have started. With no clock enabled, no record is
+written.
+
+The update is a loop of exactly four pipeline stages, and a record is due
+every four cycles:
+
+1. minimum within groups of four clocks (five at 20 clocks);
+2. minimum of the group minima;
+3. edge mask and record;
+4. update of each clock in the mask.
+
+The sum of each clock's next time and its next increment is formed in
+parallel with the minimum, so stage 4 is only a select.
+
+The record is 64 bits: virtual time in bits 39 to 0 and the mask in bits
+``40+N-1`` to 40, with the rest zero. Record ``r`` is stored in schedule bank
+``r[0]`` at address ``r[8:1]``. The engine runs at most 512 records ahead of
+the barrier's read pointer. The barrier's prefetch has priority on a bank, and
+the engine holds a record in a one-entry write buffer for up to three cycles.
+No bank ever sees a read and a write in one cycle.
+
+Clock table commits and the start of a run are given in the interface
+manual. The commit is made in two writes (arm, then go), so that either every
+chip switches at the target record or none does: a chip that refuses the arm
+because its write pointer has passed the target shows it in ``ERROR`` before
+any chip is told to go.
+
+Step protocol
+-------------
+
+The protocol below was checked in the message model before the barrier and
+link RTL was written (see Models).
+
+Active sets
+~~~~~~~~~~~
+
+``A(s)`` is the set of links, and the local bit, in force for step ``s``. It
+is set by the run start for step 0 and changes only at a release whose step
+is the target of a committed enable change. A link carries token ``s`` if it
+is in ``A(s-1)`` or ``A(s)``, so a link that is disabled at step ``T`` still
+sends and receives token ``T``, which closes its last open step.
+
+Release
+~~~~~~~
+
+The barrier releases step ``s`` when all of these hold in one cycle:
+
+* ``CONTROL.run`` is set;
+* record ``s`` is in the prefetch registers;
+* no armed enable change with target ``s`` waits for ``go``;
+* for ``s > 0``, every link that carries token ``s-1`` has delivered it;
+* for ``s > 0`` with the local bit in ``A(s-1)``, the local end-of-step mark
+  of ``s-1`` has been counted.
+
+The all-arrived test and the step advance take one cycle. Step 0 needs no
+token. Tokens that arrive before a chip's first release are kept, since the
+last token step of each link is recorded whatever the link's state.
+
+A release of step ``s`` puts token ``s`` into the egress queue of every link
+that carries it, behind the frames already queued there, and requests the
+edge beat of ``s``.
+
+Edge beat
+~~~~~~~~~
+
+The edge beat of step ``s`` is sent on the local output once ``s`` is
+released and, for ``s > 0``, every lane has delivered every frame of step
+``s-1``. A link's frames of step ``s-1`` are complete when its token ``s`` has
+arrived. Therefore every frame that any chip produced after edge ``s-1``
+reaches the cores before edge ``s``.
+
+Frames
+~~~~~~
+
+After the edge beat of ``s`` the local cores send their frames of step ``s``
+and then the end-of-step mark of ``s``. The mark travels down all four input
+lanes in order with the frames, and the barrier counts it once every lane
+has written every flit ahead of it into the egress queues. A token therefore
+never overtakes a frame of its own chip, and on every link the frames between
+token ``s`` and token ``s+1`` belong to step ``s``.
+
+A lane stops filling an egress queue that has two free entries left, which
+keeps room for two tokens. Frames never take a link's last two egress
+credits, so a token at the head of an egress queue always has a credit. A
+step carries at most 60 frame flits per link. Flits are counted by link and
+step at egress and at ingress, and flits over the limit are discarded with
+their credits returned and an error flag set.
+
+Each ingress frame is stored with the step of the last token on its link.
+The frame buffer holds 128 frames. Between the release of step ``s+1`` on a
+partner and its token ``s+2``, a buffer can hold frames of steps ``s`` and
+``s+1`` only, because a partner cannot start step ``s+2`` before this chip
+has released ``s+2``, which needs the mark of ``s+1``, which needs the edge
+beat of ``s+1``, which in turn needs step ``s`` delivered. Two full steps take
+120 entries. The step index table and the two-bit tags cover four steps.
+
+Deadlock
+~~~~~~~~
+
+No chip waits for a token that depends on its own later progress. Token ``s``
+from a partner needs only the partner's mark of ``s-1``, which needs the
+partner's edge beat of ``s-1``, which needs this chip's token ``s-1``. This
+chip sent that token at its own release of ``s-1``. Egress cannot block a
+token: frames leave two credits and two queue entries free. Ingress cannot
+block: tokens are consumed on arrival with their credit returned at once,
+and frames drain to the cores, which accept the local output whatever their
+own state.
+
+Enable changes and start-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable change is armed on every chip with the same target step ``T`` and
+then released with ``go``, as given in the interface manual. At the release
+of ``T``, ``A(T)`` takes the shadow enables. A link enabled at ``T`` sends and
+expects token ``T`` first, and its frames of step ``T`` are delivered. A link
+disabled at ``T`` sends and expects token ``T`` last, which closes its frames
+of step ``T-1``, and the lanes skip it from step ``T`` on. A partner that
+enables the link earlier loses nothing, because tokens and frames are
+recorded and stored whatever the link's state. Frames of a step in which
+their link is not active are discarded when that step is streamed.
+
+Before the first release the barrier is stopped. Software writes the enables
+and the clock table on every chip and then sets ``CONTROL.run``.
+
+Latency and rate
+----------------
+
+The token path has eight registers: ingress register, decode, last token
+step, all-arrived and advance, token build, repeater in the link column,
+egress select and egress register. With empty queues, a last token on the
+ingress pins in cycle ``n`` puts the new token on every egress pin in cycle
+``n+8``.
+
+.. list-table:: Bench figures
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - target
+   * - ``token_latency_cycles``
+     - pin cycles from the last token of a step on the ingress pins to the
+       next token on every egress pin, egress queues empty
+     - at most 8
+   * - ``cycles_per_record``
+     - cycles between record writes while the ring fills from empty
+     - at most 4
+   * - ``local_in_bits_per_cycle``
+     - lane bits taken on the local input from the first beat of a step to
+       its mark, inclusive, divided by those cycles, over the workload
+     - at least 256
+   * - ``local_out_bits_per_cycle``
+     - lane bits delivered on the local output from the first frame beat of
+       a step to its last, inclusive, divided by those cycles, over the
+       workload
+     - at least 256
+   * - ``local_turnaround_cycles``
+     - cycles from a mark taken on the local input to the next edge beat
+     - reported
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - setup and hold uncertainty
+     - mode
+   * - ``clk_core``
+     - ``clk_core``
+     - 1.0 ns
+     - 30 ps, 10 ps
+     - func
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 2.0 ns, rising with ``clk_core``
+     - 60 ps, 10 ps
+     - func
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ``scan_clk0`` to ``scan_clk3``
+     - 5.0 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - 150 ps, 10 ps
+     - shift
+
+The configuration clock is divided from the core clock upstream, so the two
+are related and their crossings are timed as synchronous paths. Only the
+AXI4-Lite slave runs on ``clk_cfg``. Its request to the core is a level held
+until the core's acknowledgement, and both are timed paths between the two
+clocks.
+
+Clock muxes at the west clock pins select the shift clocks when
+``test_mode`` and ``scan_en`` are both high. Four serve the core flops in four
+phase groups and one the configuration flops. A sixth clocks the capture
+control itself, from ``clk_core`` ahead of the capture gates in function and
+capture and from ``scan_clk3`` in shift. A mux switches only while both of
+its inputs are held low.
+
+.. list-table:: Phase groups
+   :header-rows: 1
+
+   * - group
+     - shift clock
+     - units
+   * - 0
+     - ``scan_clk0``
+     - links 0 to 3, local input
+   * - 1
+     - ``scan_clk1``
+     - links 4 to 7, local output
+   * - 2
+     - ``scan_clk2``
+     - merge engine
+   * - 3
+     - ``scan_clk3``
+     - configuration, barrier, schedule, BIST, test controller, AXI4-Lite
+       slave
+
+There are sixteen scan chains, four per phase group. A chain crosses phases
+only from a later phase to an earlier one, because a crossing towards a later
+phase would shift twice in one cycle. Every flop has a synchronous reset or
+none, so every flop is scannable. The flops of the capture control are left
+out of the chains, so that a pattern load cannot change the pulse count or
+open the gate. Scan flops, clock gates and clock muxes take one qualified
+shift enable, ``test_mode`` and ``scan_en`` together. The SRAM enables are
+held off in shift by the last gate before the macro pins. Every clock gate
+enable includes the reset of the flops behind it, so that a synchronous reset
+always lands, and a gate in front of a macro clock also opens for BIST.
+
+In capture (``test_mode`` high, ``scan_en`` low) the capture control counts
+eight ``clk_core`` cycles after ``scan_en`` falls and then opens the gates of
+``clk_core`` and ``clk_cfg`` for exactly ``CAPTURE`` pulses of ``clk_core``.
+Its gate enables are timed by the project's capture-mode timing run, since
+neither sign-off mode times them.
+
+Resets
+------
+
+Both resets are asserted low and may arrive asynchronously. Each passes a
+two-stage synchronizer on its own clock and is then distributed through two
+register stages. Their minimum lengths, and what a reset of one domain alone
+does, are given in the interface manual. The core reset is also the reset of
+the eight link layers, and ``link_in_reset`` tells the router to hold its link
+ends in reset with it. The AXI4-Lite slave drops its request to the core when
+the core's reset is seen at the last stage of the core's reset tree, and the
+core acts only on a request raised after that reset ends.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - ports
+     - power for IR
+   * - frame buffer
+     - 8
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - one read, one write, separate clock pins, both on ``clk_core``
+     - 3 mW each
+   * - schedule bank
+     - 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - one read or write
+     - 4 mW each
+
+Both macros have a typical Liberty view only. Their paths carry a 10% derate,
+and every figure that depends on them is an estimate. The project's own
+simulation models (``tb/models``) have the LEF's pins and plain write
+semantics. The macro clocks are gated in the wrappers. The write mask of the
+frame buffers is tied high.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+     - measured by
+   * - setup at SS 0.63 V 100 C, 5% OCV
+     - slack of 0 or more
+     - sign-off, func
+   * - hold at SS and FF
+     - slack of 0 or more
+     - sign-off, func and shift
+   * - utilization
+     - 52% at the floorplan
+     - ``make flow-check``
+   * - SLVT cells
+     - at most 35% of cells
+     - project script
+   * - hold buffers
+     - under 8% of standard-cell area
+     - project script
+   * - scan chains
+     - lengths within 5% of each other
+     - project script
+   * - static IR drop
+     - 3% at 1.25 times, func and shift
+     - sign-off at 2.4% and project script
+   * - token latency
+     - 8 cycles at most
+     - bench figure ``token_latency_cycles``
+   * - schedule rate
+     - one record per 4 cycles while the ring fills
+     - bench figure ``cycles_per_record``
+   * - local buses
+     - 256 bits a cycle each way
+     - bench figures ``local_in_bits_per_cycle``,
+       ``local_out_bits_per_cycle``

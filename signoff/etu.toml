@@ -1,0 +1,41 @@
+include = "signoff/etu.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/etu/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/etu/base/6_final.odb"
+gds = "build/flow/results/asap7/etu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the project's own script after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "board resets, asserted asynchronously and taken through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_bist_start"]
+reason = "tester pin with no timing relation to clk_core"
