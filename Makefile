@@ -18,6 +18,7 @@ help:
 -include model/model.mk
 -include model/pipeline.mk
 -include flow/flow.mk
+-include scripts/scan.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -422,7 +422,7 @@ Register map
      - ``WRITE_POINTER``
      - RO
      - 0
-     - number of the next record that the merge engine will write
+     - number of the first record that the merge engine has not yet begun
    * - 0x01C
      - ``CAPTURE``
      - RW
