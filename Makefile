@@ -30,6 +30,8 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 ci-function: function
 
+ci-flow: place
+
 ci-early: place
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_ODB) --out build/signoff/early
 

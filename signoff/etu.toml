@@ -39,3 +39,11 @@ reason = "board resets, asserted asynchronously and taken through two-stage sync
 scheme = "synchroniser"
 from = ["test_bist_start"]
 reason = "tester pin with no timing relation to clk_core"
+
+# functional ports are held by their registers in shift, and get a scan-clock
+# budget only so that no endpoint is unconstrained
+[[timing.port]]
+name = ["link*", "local_*", "cfg_*", "clk_core", "clk_cfg"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -1,0 +1,69 @@
+# flow.mk hashes each labelled section below on its own, so a setting must sit
+# under the stage that first reads it.
+
+# design
+export DESIGN_NAME = etu
+export DESIGN_NICKNAME = etu
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(ETU_VERILOG)
+export SDC_FILE = $(ETU_ROOT)/flow/sdc.tcl
+
+# RVT is loaded only for the driving cell that the SDC names. flow.mk puts
+# every RVT cell in DONT_USE_CELLS, which leaves mapping and repair to LVT.
+export ASAP7_USE_VT = LVT RVT
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export SKIP_REPORT_METRICS = 0
+
+# synthesis
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_256x64
+export SYNTH_HIER_SEPARATOR = .
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(ETU_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(ETU_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ETU_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(ETU_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(ETU_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(ETU_ROOT)/flow/scan_replace.tcl
+
+export ETU_UTILIZATION = 52
+export ETU_ASPECT = 2.5
+export ETU_CORE_MARGIN = 1.08
+
+export ETU_PORT_BAND = 12
+export ETU_BUFFER_BAND = 37
+export ETU_TRUNK_BAND = 14
+export ETU_PIN_HALO = 2
+export ETU_HALO = 1
+export ETU_BANK_GAP = 9
+export MACRO_PLACE_HALO = 1 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(ETU_ROOT)/flow/scan_stitch.tcl
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# global route
+export ETU_GROUTE_ADJUSTMENT = 0.25
