@@ -19,6 +19,7 @@ help:
 -include model/pipeline.mk
 -include flow/flow.mk
 -include scripts/scan.mk
+-include scripts/checks.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -64,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ETU_ROOT)/flow/scan_stitch.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_DETAIL_PLACE_TCL = $(ETU_ROOT)/flow/connect.tcl
 
 # global route
 export ETU_GROUTE_ADJUSTMENT = 0.25

@@ -47,7 +47,7 @@ FLOW_SYNTH_INPUTS = $(ETU_VERILOG) $(ETU_ROOT)/flow/synth_units.tcl
 FLOW_FLOORPLAN_INPUTS = $(ETU_ROOT)/constraints/func.sdc $(ETU_ROOT)/flow/sdc.tcl $(ETU_ROOT)/flow/outline.tcl \
 	$(ETU_ROOT)/flow/pins.tcl $(ETU_ROOT)/flow/macros.tcl $(ETU_ROOT)/flow/tapcell.tcl $(ETU_ROOT)/flow/pdn.tcl \
 	$(ETU_ROOT)/flow/scan_replace.tcl
-FLOW_PLACE_INPUTS = $(ETU_ROOT)/flow/scan_stitch.tcl
+FLOW_PLACE_INPUTS = $(ETU_ROOT)/flow/scan_stitch.tcl $(ETU_ROOT)/flow/connect.tcl
 FLOW_GROUTE_INPUTS = $(ETU_ROOT)/flow/groute.tcl
 
 .PHONY: synth floorplan place groute flow-check flow-check-selftest flow-image

@@ -12,18 +12,16 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # bump straps
 # Bumps sit on a 50 um checkerboard at 25 + 50i um from the die origin, VDD
-# where the column and row numbers add up to an even number. Each bump column
-# gets a VDD strap 4 um west of its centre and a VSS strap 4 um east on M9, so
-# that every bump lands on a strap of its own net. M8 alternates VDD and VSS
-# every 5 um, with the pair of each bump row 2.5 um south and north of its
-# centre, because M9 reaches the mesh only through M8.
-set bump_pitch 50.0
-set bump_first 25.0
-set strap_width 1.6
-set m9_gap 8.0
-set m8_gap 5.0
-set m9_offset [expr {$bump_first - $m9_gap / 2 - $core_left}]
-set m8_offset [expr {fmod($bump_first - $m8_gap / 2 - $core_bottom, 2 * $m8_gap)}]
+# where the column and row numbers add up to an even number. M8 and M9 carry no
+# signals, so both are filled with 2 um straps that alternate VDD and VSS every
+# 3 um. Every bump pad then covers straps of its own net, and each rail spreads
+# from its bumps over the whole block. One strap pair per bump column, as first
+# built, gave 2.7% of drop at the workload's power, against the 2.4% bar.
+set strap_width 2.0
+set strap_gap 3.0
+set strap_pitch [expr {2 * $strap_gap}]
+set m9_offset [expr {fmod(fmod(25.0 - $strap_gap / 2 - $core_left, $strap_pitch) + $strap_pitch, $strap_pitch)}]
+set m8_offset [expr {fmod(fmod(25.0 - $strap_gap / 2 - $core_bottom, $strap_pitch) + $strap_pitch, $strap_pitch)}]
 
 # standard-cell grid
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
@@ -32,10 +30,10 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.8} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width $strap_width -spacing [expr {$m8_gap - $strap_width}] \
-  -pitch [expr {2 * $m8_gap}] -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid {core} -layer {M9} -width $strap_width -spacing [expr {$m9_gap - $strap_width}] \
-  -pitch $bump_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid {core} -layer {M8} -width $strap_width -spacing [expr {$strap_gap - $strap_width}] \
+  -pitch $strap_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid {core} -layer {M9} -width $strap_width -spacing [expr {$strap_gap - $strap_width}] \
+  -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
