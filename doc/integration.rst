@@ -72,10 +72,13 @@ Enable change. The same with ``ENABLE_SHADOW``, ``ENABLE_TARGET``,
 ``ENABLE_CONTROL``, ``STATUS.enable_armed`` and ``ERROR.enable_passed``, with
 a target step beyond the largest ``STEP`` of any chip.
 
-BIST. Clear ``CONTROL.run``, wait until ``STATUS.running`` is clear and
-``STATUS.drained`` is set, then start BIST from ``BIST_CONTROL`` or the pin
-``test_bist_start``. The block resets its core at the end, so the clock
-table and enables must be written again before the next run.
+BIST. Stop every chip of the system. Clear ``CONTROL.run``, wait until
+``STATUS.running`` is clear and ``STATUS.drained`` is set, then start BIST
+from ``BIST_CONTROL`` or the pin ``test_bist_start``. The block resets its
+core at the end, so the clock table and enables must be written again, and
+every chip must be restarted. The resets and BIST of every chip must end
+before any chip sets ``CONTROL.run``, because a core reset or BIST clears a
+token that a started partner has already sent, and the system then hangs.
 
 Pins and power
 --------------

@@ -170,9 +170,10 @@ Ingress flits are handled as follows.
      - discarded, ``LINK_ERROR.overrun`` set, no credit returned
 
 The expected step number of a token is one more than that of the previous
-token on the link. The first token after a core reset, and the first token
-after a disable of the link has taken effect, is taken with any step
-number. Tokens and frames are
+token on the link. The first token after a core reset is taken with any step
+number, and so is the first token after the closing token ``T`` of a link
+disabled at step ``T``, whether token ``T`` arrives before or after this
+chip's release of ``T``. Tokens and frames are
 accepted and counted whether or not the link is active, so a partner that
 starts or enables a link earlier loses nothing. A link returns at most one
 credit a cycle and keeps a count of the credits that it owes.

@@ -195,12 +195,20 @@ step at egress and at ingress, and flits over the limit are discarded with
 their credits returned and an error flag set.
 
 Each ingress frame is stored with the step of the last token on its link.
-The frame buffer holds 128 frames. Between the release of step ``s+1`` on a
-partner and its token ``s+2``, a buffer can hold frames of steps ``s`` and
-``s+1`` only, because a partner cannot start step ``s+2`` before this chip
-has released ``s+2``, which needs the mark of ``s+1``, which needs the edge
-beat of ``s+1``, which in turn needs step ``s`` delivered. Two full steps take
-120 entries. The step index table and the two-bit tags cover four steps.
+The frame buffer holds 128 frames. A buffer holds frames of at most two
+steps, because a partner cannot start step ``s+2`` before this chip has
+released ``s+2``, which needs the mark of ``s+1``, which needs the edge beat
+of ``s+1``, which in turn needs step ``s`` delivered. Two full steps take 120
+entries. Across a disable and a later enable of the link the two steps can be
+any distance apart (the message model reached steps 0 and 3 in one buffer),
+so the step index table keeps its live steps in arrival order with whole step
+numbers, and a lane compares whole step numbers against the oldest. The
+two-bit tags on the local output stay unambiguous, because the cores file a
+frame under the step whose edge beat they have seen last or the one after.
+
+A lane streams the frames of step ``s`` only after the release of ``s``,
+since the active set ``A(s)`` that decides which links it serves is known
+only then.
 
 Deadlock
 ~~~~~~~~
@@ -228,7 +236,23 @@ recorded and stored whatever the link's state. Frames of a step in which
 their link is not active are discarded when that step is streamed.
 
 Before the first release the barrier is stopped. Software writes the enables
-and the clock table on every chip and then sets ``CONTROL.run``.
+and the clock table on every chip and then sets ``CONTROL.run``. The resets
+and any BIST of every chip must be finished before any chip sets its run bit,
+because a core reset or BIST clears a token that a started partner has
+already sent. A later core reset of one chip therefore needs a restart of
+every chip.
+
+Models
+------
+
+The message model (``model/etu_messages.m``) checks this protocol with two
+and three chips, and the pipeline model (``model/etu_pipeline.m``) checks the
+barrier and the local lanes cycle by cycle. ``make model`` runs both outside
+CI. What each model holds, what it leaves out and the faults it found are
+given in the ETU models manual. Four faults of the first statement of this
+protocol were found there and are fixed above: the exception for the token
+after a closing token, the lane that streamed a step before its release, the
+step index keyed on the step modulo 4, and a BIST after a partner's token.
 
 Latency and rate
 ----------------
