@@ -1,5 +1,5 @@
 module etu #(
-  parameter DESIGN_CLOCKS = 16
+  parameter DESIGN_CLOCKS = 12
 ) (
   // clocks and resets
   input          clk_core,
