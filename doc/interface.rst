@@ -5,7 +5,7 @@ This manual gives what is seen at the ports and registers of the ETU, the
 clock edge transport unit. It is complete enough to build a testbench from.
 The step protocol behind it is given in the specification. Numbers are
 decimal unless written with ``0x``. ``K`` stands for a link number from 0 to
-7 and ``N`` for ``DESIGN_CLOCKS``, the number of design clocks (16 in this
+7 and ``N`` for ``DESIGN_CLOCKS``, the number of design clocks (12 in this
 implementation, 12 to 20 accepted).
 
 Clocks and resets

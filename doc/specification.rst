@@ -21,7 +21,7 @@ delivered to the cores, an edge beat with record ``s`` tells the cores to
 apply the edge.
 
 The block is one flat level named ``etu``. ``DESIGN_CLOCKS`` sets the number
-of design clocks ``N``. It is 16 in this implementation, within the accepted
+of design clocks ``N``. It is 12 in this implementation, within the accepted
 range of 12 to 20. Ports and registers are given in the ETU interface manual.
 The floorplan, power grid and clock tree are given in the ETU floorplan
 manual.
@@ -449,3 +449,9 @@ Budgets
      - 256 bits a cycle each way
      - bench figures ``local_in_bits_per_cycle``,
        ``local_out_bits_per_cycle``
+
+.. include:: units_merge.rst
+
+.. include:: units_step.rst
+
+.. include:: units_config.rst
