@@ -164,12 +164,14 @@ Link
      -
    * - ``n+1``
      - ingress register
-     - kind decoded; a token records its step tag and clears the frame
-       count; a frame takes the tag and counts towards 60
+     - kind decoded; a frame takes the current tag and counts towards 60
    * - ``n+2``
      - decode
-     - token to the barrier and the frame buffer, frame written to the
-       buffer, credit counted as owed; all dropped while the buffer is full
+     - token to the barrier, which checks its step in the same cycle; only
+       an accepted token records its step tag, clears the frame count and
+       moves the frame buffer's boundary, and the flit behind it takes the
+       new tag by bypass; frame written to the buffer, credit counted as
+       owed; all dropped while the buffer is full
    * - ``n+3``
      - credit register
      - one owed credit on ``link<K>_in_credit``
@@ -377,8 +379,12 @@ These points are not fixed by the interface manual and were decided here.
   local cores. The local input files a beat under its tag when it is taken.
 * With the local bit clear every lane flit is dropped, since the barrier then
   does not wait for the mark and a frame could follow the next token.
-* A token that fails its step check still sets the frame buffer's boundary
-  and tag; only the barrier drops it.
+* A token that fails its step check changes no tag, count or boundary. It
+  only returns its credit and sets ``token_step``.
+* A link that receives a token before this chip's first release, and is
+  never active, keeps that token's frames hidden as ahead of its egress, so
+  they are never discarded or flagged. This is a known fault (the errors
+  run shows it) and is not yet fixed.
 * A token and a frame over the limit arriving at a full buffer count as
   overrun, like frames.
 * ``local_in_ready`` rises in the cycle after the edge beat transfer, because

@@ -4,7 +4,7 @@ ETU verification
 The ETU is verified at its top level by one self-checking testbench,
 ``etu_tb`` in ``tb/etu_tb.sv``, written from the ETU interface manual and the
 ETU specification. It instantiates ``etu`` once, as ``dut``, with the default
-``DESIGN_CLOCKS`` of 16, models the far side of every interface, and checks
+``DESIGN_CLOCKS`` of 12, models the far side of every interface, and checks
 every output against the rules of the interface manual and against the
 reference model. A run ends with ``BENCH PASS`` as its last line only when
 every check has held. The first failed check prints ``BENCH FAIL`` with its
@@ -142,15 +142,15 @@ each file names its generator and command in its first line.
      - table
      - records
    * - ``records_basic.hex``
-     - 13 of 16 clocks enabled, three with one setting, so masks hold
+     - 10 of 12 clocks enabled, three with one setting, so masks hold
        several clocks
      - 1000
    * - ``records_wrap.hex``
-     - 16 clocks just below 2^40, two of them at 2^40-2 and 2^40-1 with
+     - 12 clocks just below 2^40, two of them at 2^40-2 and 2^40-1 with
        high and low times of 2 (R8)
-     - 700, wrapping at record 564
+     - 700, wrapping at record 477
    * - ``records_commit.hex``
-     - 10 clocks, then at record 530 two disabled, three enabled (one meeting
+     - 8 clocks, then at record 530 two disabled, three enabled (one meeting
        a kept clock's next edge), three with new times and one kept clock
        with a new phase that must be ignored (R2)
      - 900
@@ -451,5 +451,5 @@ Not covered
   is not part of the interface.
 * A flag set and cleared in the same cycle, an overrun that hits a token,
   and the precedence between a partial strobe and an unmapped address.
-* Any ``DESIGN_CLOCKS`` other than 16, and any phase of ``clk_cfg`` other
+* Any ``DESIGN_CLOCKS`` other than 12, and any phase of ``clk_cfg`` other
   than rising with ``clk_core``.

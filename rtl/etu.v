@@ -511,6 +511,7 @@ module etu #(
   // barrier
   wire [7:0]   token_arrived;
   wire [255:0] token_step;
+  wire [7:0]   token_accepted;
   wire [7:0]   token_send;
   wire [31:0]  token_send_step;
   wire         edge_request;
@@ -547,6 +548,7 @@ module etu #(
     .token_step_error (token_step_error),
     .token_arrived    (token_arrived),
     .token_step       (token_step),
+    .token_accepted   (token_accepted),
     .token_send       (token_send),
     .token_send_step  (token_send_step),
     .prefetch_valid   (prefetch_valid),
@@ -686,6 +688,7 @@ module etu #(
         .out_credit          (link_out_credit[k]),
         .token_arrived       (token_arrived[k]),
         .token_step          (token_step[k*32 +: 32]),
+        .token_accepted      (token_accepted[k]),
         .token_send          (token_send[k]),
         .token_send_step     (token_send_step),
         .queue_write         (queue_write[k]),

@@ -29,6 +29,7 @@ module etu_barrier (
   // links, link k in bit k and bits 32k+31 to 32k
   input  [7:0]   token_arrived,
   input  [255:0] token_step,
+  output [7:0]   token_accepted,
   output [7:0]   token_send,
   output [31:0]  token_send_step,
 
@@ -116,6 +117,7 @@ module etu_barrier (
         .advance       (advance),
         .release_pulse (release_reg),
         .delivered     (delivered[k]),
+        .accepted      (token_accepted[k]),
         .token_error   (token_step_error[k])
       );
     end

@@ -15,6 +15,7 @@ module etu_barrier_link (
   input         release_pulse,
 
   output        delivered,
+  output        accepted,
   output        token_error
 );
 
@@ -68,6 +69,7 @@ module etu_barrier_link (
     end
   end
 
+  assign accepted = accept;
   assign token_error = error_reg;
 
 endmodule

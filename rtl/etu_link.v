@@ -16,6 +16,7 @@ module etu_link (
   // barrier
   output        token_arrived,
   output [31:0] token_step,
+  input         token_accepted,
   input         token_send,
   input  [31:0] token_send_step,
 
@@ -55,6 +56,7 @@ module etu_link (
     .frame_freed         (frame_freed),
     .token_arrived       (token_arrived),
     .token_step          (token_step),
+    .token_accepted      (token_accepted),
     .frame_write         (frame_write),
     .frame_data          (frame_data),
     .frame_tag           (frame_tag),
@@ -91,14 +93,14 @@ module etu_link (
   always @(posedge clk) begin
     if (reset) begin
       ahead <= 1'b0;
-    end else if (token_arrived) begin
+    end else if (token_accepted) begin
       ahead <= beyond;
     end else if (token_send) begin
       ahead <= 1'b0;
     end
   end
 
-  assign token_boundary = token_arrived;
+  assign token_boundary = token_accepted;
   assign token_tag = token_step[1:0];
   assign frames_ahead = ahead;
   assign drained = ingress_idle & egress_idle;

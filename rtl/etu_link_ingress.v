@@ -12,6 +12,7 @@ module etu_link_ingress (
   input         frame_freed,
   output        token_arrived,
   output [31:0] token_step,
+  input         token_accepted,
   output        frame_write,
   output [63:0] frame_data,
   output [1:0]  frame_tag,
@@ -65,7 +66,12 @@ module etu_link_ingress (
   // decode: kind, step tag of the last token, frames of the step so far
   wire ingress_token = valid_reg & token_reg;
   wire ingress_frame = valid_reg & ~token_reg;
-  wire over = count == FRAME_LIMIT;
+
+  // the tag and count move only with a token that passes the barrier's step
+  // check in the decode stage. The flit behind it takes them by bypass.
+  wire [1:0] tag_now = token_accepted ? decode_data[1:0] : tag;
+  wire [5:0] count_now = token_accepted ? 6'd0 : count;
+  wire       over = ~token_accepted & (count == FRAME_LIMIT);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -79,13 +85,9 @@ module etu_link_ingress (
       decode_token <= ingress_token;
       decode_frame <= ingress_frame & ~over;
       decode_over <= ingress_frame & over;
-      decode_tag <= tag;
-      if (ingress_token) begin
-        tag <= flit_reg[1:0];
-        count <= 6'd0;
-      end else begin
-        count <= count + {5'd0, ingress_frame & ~over};
-      end
+      decode_tag <= tag_now;
+      tag <= tag_now;
+      count <= count_now + {5'd0, ingress_frame & ~over};
     end
   end
 

@@ -19,8 +19,11 @@ stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the RTL of commit a409a82 (`DESIGN_CLOCKS` = 12): the bench
-from `make function`, the layout figures from run `place-n12` (runs/runs.rst).
+The layout figures come from run `place-n12` (runs/runs.rst) on the RTL of
+commit a409a82 (`DESIGN_CLOCKS` = 12). The bench figures come from
+`make function` on the commit that fixed the wrong-step token, which changed
+the links and barrier by a few gates after that placement; they were the same
+on a409a82.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -85,7 +88,9 @@ the full RTL at 12 design clocks; the testbench with eight passing runs;
 constraints by mode; synthesis, floorplan, pin order, power grid, scan
 insertion and placement at full size with the floorplan and scan checks.
 
-Open: the `errors` bench run and the local output rate (255.0 bits a cycle);
+Open: the `errors` bench run, which shows that a link that is never active
+keeps a partner's early frames hidden, and the local output rate (255.0
+bits a cycle, an edge beat inside a step's frame stream);
 coverage and mutants, which join CI once the bench passes; global route at
 12 clocks (GRT-0228); clock trees, hold repair, routing, GDS and the whole
 sign-off; the hand-off views; the capture-mode timing run and the capture
