@@ -41,6 +41,17 @@ count yet.
      - 9,099.9
      - 59,352
 
+   * - ``ci-cf531ce``
+     - 12
+     - detailed placement (CI run on a clean clone)
+     - +18.9
+     - 0
+     - -15.7
+     - not measured
+     - not routed
+     - not read
+     - 59,774
+
 Records
 -------
 
