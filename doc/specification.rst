@@ -233,7 +233,10 @@ disabled at ``T`` sends and expects token ``T`` last, which closes its frames
 of step ``T-1``, and the lanes skip it from step ``T`` on. A partner that
 enables the link earlier loses nothing, because tokens and frames are
 recorded and stored whatever the link's state. Frames of a step in which
-their link is not active are discarded when that step is streamed.
+their link is not active are discarded when that step is streamed. This holds
+on a link that is never enabled as well. Its frames are kept from the lanes
+until this chip has released their step, and are then discarded with
+``LINK_ERROR.inactive_frame``, each returning its credit.
 
 Before the first release the barrier is stopped. Software writes the enables
 and the clock table on every chip and then sets ``CONTROL.run``. The resets

@@ -91,6 +91,11 @@ live steps, one expected token step per link and a queue of two edge beats.
      - 8
      - all set
      - the next token of the link is taken with any step
+   * - ``released``
+     - 8
+     - 0
+     - the step of the link's last token is released, not set in the cycle
+       after a token is taken
    * - ``marked``
      - 1
      - 0
@@ -138,12 +143,12 @@ its closing token: when ``s`` is the last released step and the link is in
 arrives before the release of ``s`` or after it. A fresh link that becomes
 active again expects the step of that release.
 
-Edge beats wait in arrival order. The older one is requested once every lane
-has delivered the step of the last edge beat sent. Lanes can be up to two
-steps ahead of that edge beat and never behind it by more than one, so the
-test uses the low two bits of ``lanes_done_step`` and ``current``. A request
-is dropped by ``edge_sent`` in the cycle of the transfer, and the next one is
-raised at the earliest one cycle later.
+Edge beats wait in arrival order. The older one is requested from the cycle
+after its release, and the local output sends it once every lane has
+delivered the step before it (see Local output). A request is dropped by
+``edge_sent`` in the cycle of the transfer, and the next one is raised at the
+earliest one cycle later, which gives the lanes' test a cycle to turn to the
+next step.
 
 ``arm`` is refused while armed and sets ``enable_passed`` when its target is
 at or below the last released step (sign of ``target - step_next``). ``go``
@@ -201,11 +206,16 @@ that leaves one entry, which is the flit in the select register at full
 rate. ``local_in_ready`` is therefore low from the second cycle after a queue
 holds two entries to the second cycle after it is back to one.
 
-The link also drives ``frames_ahead``. It is set when a token arrives whose
-step lies beyond the last token sent on the link (sign of the 32-bit
-difference), and cleared when the barrier sends a token there. Only the first
-token after a link is enabled again can be that far ahead, and then only
-while the partner runs ahead of the link's reopening.
+The link also drives ``frames_ahead``. An accepted token sets it when its
+step lies beyond ``token_send_step`` (sign of the 32-bit difference), the
+step of the last token build, which stands for the last release. The
+barrier's ``released`` clears it once the step of the link's last token is
+released, whether or not the link carries that token. The token build lags
+the release by a cycle, so the flag can rise for a token of the step just
+released, and ``released`` then clears it two cycles later. The flag is set
+whenever a partner's token arrives ahead of this chip's release, and it
+matters after a link is enabled again, while the partner runs ahead of the
+link's reopening.
 
 Frame buffer
 ~~~~~~~~~~~~
@@ -330,13 +340,27 @@ read.
 A lane has four credits, one per entry of its east queue. A credit returns
 through a register when a flit moves into the output register, so a credit
 used in cycle ``c`` is usable again in ``c+4`` and four keep the lane at one
-flit a cycle. A finished step is delivered once the credits outstanding at
-its finish have come back. ``lanes_done_step`` advances when every lane has
-delivered one more step.
+flit a cycle. A finished step is delivered once every flit read before its
+finish has moved into the output register. ``drain`` counts the credits
+outstanding at the finish as they come back, and the lane finishes no
+further step until they are all back.
+
+The edge beat waits for ``lanes_clear``, a register of the local output that
+is set for the next cycle when every lane has delivered the step of the last
+edge beat sent (``edge_tag``, the tag of step -1 after reset). A lane is
+never behind that step and at most three steps past it. A lane two or three
+steps past it has delivered it. A lane one step past it has delivered it once
+no flit of that step is left short of the output register after the moves of
+this cycle. Because a credit comes back a cycle after its flit moves, the
+credits that ``drain`` still waits for, less the one returning in this cycle,
+are the flits not yet moved, and the move of the lane's candidate in this
+cycle is taken directly. A finish counts from the cycle after it. When the
+four lanes finish a step together, the edge beat therefore takes the cycle
+that the finish leaves empty, and no frame stream loses a cycle to it.
 
 The output register loads whenever it is empty or its beat is taken. An edge
-beat requested by the barrier goes first, with bits 63 to 0 holding the
-record and 95 to 64 the step. Otherwise every lane with a flit in its queue,
+beat goes first when the barrier requests it and ``lanes_clear`` is set, with
+bits 63 to 0 holding the record and 95 to 64 the step. Otherwise every lane with a flit in its queue,
 or in its halfway register with an empty queue, puts it in its slot. Fields
 of empty lanes and of an idle bus are zero. ``edge_sent`` is the transfer of
 an edge beat and reaches the barrier and the local input in the same cycle.
@@ -381,10 +405,12 @@ These points are not fixed by the interface manual and were decided here.
   does not wait for the mark and a frame could follow the next token.
 * A token that fails its step check changes no tag, count or boundary. It
   only returns its credit and sets ``token_step``.
-* A link that receives a token before this chip's first release, and is
-  never active, keeps that token's frames hidden as ahead of its egress, so
-  they are never discarded or flagged. This is a known fault (the errors
-  run shows it) and is not yet fixed.
+* A link that is never enabled keeps the frames that its partner sends, like
+  any link that is not active in their step. They are hidden from the lane
+  until this chip has released their step, and are then discarded with
+  ``inactive_frame``, each returning its credit. The ahead flag therefore
+  follows the barrier's releases and not the tokens sent on the link, since
+  a link that is never active sends none.
 * A token and a frame over the limit arriving at a full buffer count as
   overrun, like frames.
 * ``local_in_ready`` rises in the cycle after the edge beat transfer, because
@@ -395,7 +421,7 @@ These points are not fixed by the interface manual and were decided here.
 Interfaces added or narrowed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two signals were added between the units, and one renamed.
+Three signals were added between the units, and one renamed.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +436,14 @@ Two signals were added between the units, and one renamed.
      - link ``K``, frame buffer ``K``
      - the frames after the last token belong to a step not yet released
        here
+   * - ``token_released`` (8 bits)
+     - barrier, link ``K``
+     - the step of the link's last token is released here
    * - ``release_valid``
      - barrier, local output
      - the release pulse; ``release`` is a Verilog keyword
 
-Of ``lanes_done_step`` and ``current_step`` only bits 1 to 0 are used.
+Of ``current_step`` only bits 1 to 0 are used.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -431,9 +460,9 @@ before, and only the stalls and bypasses given above.
    * - element
      - state
    * - barrier
-     - last and next step, active table of four, expected step and fresh
-       flag per link, mark, edge queue of two, current step, release pulse,
-       token build
+     - last and next step, active table of four, expected step, fresh and
+       released flags per link, mark, edge queue of two, current step,
+       release pulse, token build and its step
    * - link ingress
      - ingress register, decode register with its tag, token tag, frame
        count, credits owed, credit register, ``frames_ahead``
@@ -447,7 +476,7 @@ before, and only the stalls and bypasses given above.
      - ready, open, counts per link, input and lane registers, mark
    * - output lane
      - tag, phase, credits, drain, fetch and halfway registers, east queue,
-       output register, released tag, lanes done
+       output register, released tag, edge tag, lanes clear
    * - partner
      - released step, edge beat, mark, and per link its egress queue,
        credits, last token received and frames per step
@@ -517,15 +546,29 @@ frame, and the head tag against the head entry. No token fails its step
 check, no frame is discarded and no state is left without a successor other
 than the end of the run (deadlock, Rumur's stuttering check).
 
-``make model-pipeline`` builds the verifier with ``rumur --threads 4``,
+``make model-pipeline`` builds the verifier with ``rumur --threads 3``,
 compiles it with ``cc -O2 -mcx16 -pthread``, runs it under a time-out of
 300 s and fails on an error, a time-out or a result that it cannot read.
 Output goes to ``build/rtl_step/model``. Generating and compiling the
-verifier takes about another minute. ``make model-pipeline-selftest``
-removes the clearing of the closed flag by ``step_done`` and passes only if
-the verifier stops with "lane left a frame of its step behind".
+verifier takes about another minute. ``make model-pipeline-selftest`` plants
+two faults, and passes only if the verifier stops on each with its own
+error.
 
-.. list-table:: Results, four threads
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - case
+     - fault
+     - error expected
+   * - ``closed_flag``
+     - ``step_done`` leaves the closed flag of its step standing
+     - lane left a frame of its step behind
+   * - ``eager_edge``
+     - the lane's edge test takes the last flit of a step as moved a cycle
+       before it moves
+     - edge beat ahead of a frame of the step before
+
+.. list-table:: Results, three threads
    :header-rows: 1
 
    * - run
@@ -534,14 +577,19 @@ the verifier stops with "lane left a frame of its step behind".
      - seconds
      - result
    * - ``make model-pipeline``
-     - 4,574,573
-     - 16,223,007
-     - 143
+     - 4,205,678
+     - 15,683,633
+     - 171
      - no error
-   * - ``make model-pipeline-selftest``
-     - 458,343
-     - 1,313,222
-     - 12
+   * - ``closed_flag``
+     - 324,462
+     - 897,966
+     - 10
+     - planted fault found
+   * - ``eager_edge``
+     - 168,210
+     - 346,136
+     - 4
      - planted fault found
 
 Three faults were found while the design was modelled, and the design above
@@ -564,4 +612,10 @@ The model leaves out frame data, records and the step check of wrong tokens,
 the error paths (a discarded or dropped flit fails an assertion instead), a
 reset during the run, the arm and ``go`` writes (the active sets follow the
 scenario), more than one frame per link and step, and lanes 1 to 3, which
-are copies of lane 0.
+are copies of lane 0. The test of ``lanes_clear`` is therefore checked for
+one lane only, and lanes that finish a step in different cycles are not
+modelled. A link that is never active while its partner sends on it is an
+error path, so only the errors run of the testbench covers it. The model
+also does not check when ``frames_ahead`` is cleared. A version that cleared
+it at every release explored 7,434,022 states without an error, because in
+its scenarios the lane has passed the shared tag before that release.

@@ -51,6 +51,7 @@ type
     release: boolean;
     token_send: array [Link] of boolean;
     token_step: Step;
+    released: array [Link] of boolean;
   end;
 
   Decoded: record
@@ -82,7 +83,6 @@ type
     freed: boolean;
     newest: 0..BUFFER_ENTRIES;
     ahead: boolean;
-    sent: PartnerStep;
     -- egress
     repeater: boolean;
     repeater_step: Step;
@@ -127,9 +127,8 @@ type
     credits: 0..LANE_CREDITS;
     drain: 0..LANE_CREDITS;
     delivered: boolean;
-    pending: 0..2;
-    done: boolean;
-    done_step: Step;
+    edge_tag: Tag;
+    lanes_clear: boolean;
     fetch: LaneFlit;
     halfway: LaneFlit;
     fifo: array [0..LANE_CREDITS-1] of LaneFlit;
@@ -325,10 +324,9 @@ begin
   end;
 end;
 
--- Frames after a token that this chip has not yet sent itself are hidden from
--- the lane. Only the first token after a link is enabled again can be that far
--- ahead, and its frames would share a tag with a step that the lane still
--- streams.
+-- Frames after a token whose step this chip has not yet released are hidden
+-- from the lane. While the partner runs ahead of a link enabled again, they
+-- would share a tag with a step that the lane still streams.
 function Visible(link: Link): boolean;
 begin
   alias p: now.port[link] do
@@ -353,7 +351,6 @@ var delivered: array [Link] of boolean;
 var tokens_ok: boolean;
 var mark_ok: boolean;
 var advance: boolean;
-var lanes_ok: boolean;
 var out_free: boolean;
 var edge_sent: boolean;
 var edge_go: boolean;
@@ -374,6 +371,9 @@ var operate: boolean;
 var operate_link: Link;
 var candidate: LaneFlit;
 var moved: boolean;
+var drain_left: 0..LANE_CREDITS;
+var distance: Tag;
+var settled: boolean;
 var window: boolean;
 var new_step: Step;
 var new_active: Enables;
@@ -403,15 +403,11 @@ begin
   mark_ok := !now.barrier.active[tag].local | now.barrier.marked;
   advance := !now.barrier.release & !now.barrier.edge_newer & now.barrier.next <= LAST_STEP &
     (!now.barrier.started | (tokens_ok & mark_ok));
-  -- lanes may have delivered up to two steps beyond the last edge beat, and
-  -- the edge beat waits for the step before it
-  lanes_ok := now.local_out.done &
-    (now.local_out.done_step % 4 + 4 - now.barrier.current % 4) % 4 != 3;
 
   -- local output register
   out_free := !now.local_out.out_valid | ready;
   edge_sent := now.local_out.out_valid & now.local_out.out_edge & ready;
-  edge_go := now.barrier.edge_request &
+  edge_go := now.barrier.edge_request & now.local_out.lanes_clear &
     !(now.local_out.out_valid & now.local_out.out_edge);
 
   -- cores take the local output
@@ -585,17 +581,19 @@ begin
     if now.local_out.delivered & now.local_out.drain = 0 then
       lo.delivered := false;
     end;
-    if now.local_out.delivered & now.local_out.drain = 0 then
-      lo.pending := now.local_out.pending + 1;
+
+    -- the lanes have delivered the step of the last edge beat sent in the
+    -- next cycle: the lane has left it, and its last flit moves now or has
+    -- moved; lanes may be up to three tags on and never behind it
+    distance := (now.local_out.tag + 4 - now.local_out.edge_tag) % 4;
+    drain_left := now.local_out.drain;
+    if now.local_out.credit_return & now.local_out.drain > 0 then
+      drain_left := now.local_out.drain - 1;
     end;
-    if now.local_out.pending >= 1 then
-      lo.pending := lo.pending - 1;
-      lo.done := true;
-      if now.local_out.done then
-        lo.done_step := now.local_out.done_step + 1;
-      else
-        lo.done_step := 0;
-      end;
+    settled := !now.local_out.delivered | drain_left = 0 | (drain_left = 1 & moved);
+    lo.lanes_clear := distance >= 2 | (distance = 1 & settled);
+    if edge_sent then
+      lo.edge_tag := now.barrier.edge_step % 4;
     end;
     if now.barrier.release then
       lo.released := true;
@@ -734,13 +732,11 @@ begin
       if send[link] & now.port[link].select.kind = Frame then
         assert p.credits >= RESERVED "frame took a reserved credit";
       end;
-      -- ahead: the partner's last token is beyond the last token sent here
-      if now.barrier.token_send[link] then
-        p.sent := now.barrier.token_step;
-      end;
+      -- ahead: the partner's last token is beyond the step of the last token
+      -- build, until the barrier has released the token's step
       if arrived[link] then
-        p.ahead := now.port[link].decode.flit.step > p.sent;
-      elsif now.barrier.token_send[link] then
+        p.ahead := now.port[link].decode.flit.step > now.barrier.token_step;
+      elsif now.barrier.released[link] then
         p.ahead := false;
       end;
       p.repeater := now.barrier.token_send[link];
@@ -833,6 +829,7 @@ begin
         elsif now.barrier.release & window & delivered[link] then
           b.fresh[link] := true;
         end;
+        b.released[link] := !accepted[link] & now.barrier.expected[link] = now.barrier.next;
       end;
     end;
 
@@ -869,7 +866,7 @@ begin
       else
         b.edge_pending := false;
       end;
-    elsif now.barrier.edge_pending & !now.barrier.edge_request & lanes_ok then
+    elsif now.barrier.edge_pending & !now.barrier.edge_request then
       b.edge_request := true;
     end;
     if advance then
@@ -878,7 +875,7 @@ begin
       else
         b.edge_pending := true;
         b.edge_step := new_step;
-        b.edge_request := !now.barrier.started | (lanes_ok & !edge_sent);
+        b.edge_request := !edge_sent;
       end;
     end;
 
@@ -887,8 +884,6 @@ begin
     end;
     if now.barrier.release then
       b.token_step := now.barrier.last;
-    else
-      undefine b.token_step;
     end;
   end;
 
@@ -1019,7 +1014,9 @@ ruleset scenario: Scenario do
         b.expected[link] := 0;
         b.fresh[link] := true;
         b.token_send[link] := false;
+        b.released[link] := false;
       end;
+      b.token_step := 0;
       b.marked := false;
       b.edge_pending := false;
       b.edge_newer := false;
@@ -1047,7 +1044,6 @@ ruleset scenario: Scenario do
         p.freed := false;
         p.newest := 0;
         p.ahead := false;
-        p.sent := -1;
         p.repeater := false;
         for i: 0..EGRESS_QUEUE-1 do
           ClearFlit(p.queue[i]);
@@ -1099,8 +1095,8 @@ ruleset scenario: Scenario do
       lo.credits := LANE_CREDITS;
       lo.drain := 0;
       lo.delivered := false;
-      lo.pending := 0;
-      lo.done := false;
+      lo.edge_tag := 3;
+      lo.lanes_clear := false;
       ClearLane(lo.fetch);
       ClearLane(lo.halfway);
       for i: 0..LANE_CREDITS-1 do

@@ -1,15 +1,24 @@
 PIPELINE_BUILD := build/rtl_step/model
 PIPELINE_MODEL := model/etu_pipeline.m
 PIPELINE_TIMEOUT := 300
+PIPELINE_THREADS := 3
 PIPELINE_RUMUR := rumur --deadlock-detection stuttering --quiet
 PIPELINE_CC := cc -O2 -mcx16 -pthread
 
-# planted fault: a lane that finishes a step leaves its closed flag standing
-PIPELINE_PLANT := /b.closed\[now.port\[link\].lane_tag\] := false;/d
-PIPELINE_PLANT_EXPECT := lane left a frame of its step behind
+# planted faults and the error that each must raise
+PIPELINE_CASES := closed_flag eager_edge
+PIPELINE_CASE_FILES := $(foreach case,$(PIPELINE_CASES),$(PIPELINE_BUILD)/planted/$(case))
+
+# a lane that finishes a step leaves its closed flag standing
+PIPELINE_PLANT_closed_flag := /b.closed\[now.port\[link\].lane_tag\] := false;/d
+PIPELINE_EXPECT_closed_flag := lane left a frame of its step behind
+
+# the edge beat test takes the last flit of a step as moved before it moves
+PIPELINE_PLANT_eager_edge := s/(drain_left = 1 & moved)/drain_left = 1/
+PIPELINE_EXPECT_eager_edge := edge beat ahead of a frame of the step before
 
 .PHONY: model-pipeline model-pipeline-selftest pipeline-rumur
-.SECONDARY: $(PIPELINE_BUILD)/etu_pipeline.verifier $(PIPELINE_BUILD)/planted.verifier $(PIPELINE_BUILD)/planted.m
+.SECONDARY: $(PIPELINE_BUILD)/etu_pipeline.verifier $(PIPELINE_CASE_FILES:=.verifier) $(PIPELINE_CASE_FILES:=.m)
 
 model: model-pipeline
 
@@ -23,7 +32,7 @@ pipeline-rumur:
 
 $(PIPELINE_BUILD)/etu_pipeline.verifier: $(PIPELINE_MODEL) | pipeline-rumur
 	@mkdir -p $(@D)
-	$(PIPELINE_RUMUR) --threads 4 --output $(@:.verifier=.c) $<
+	$(PIPELINE_RUMUR) --threads $(PIPELINE_THREADS) --output $(@:.verifier=.c) $<
 	$(PIPELINE_CC) -o $@ $(@:.verifier=.c)
 
 # kept only when the verifier exits cleanly with no error and a state count
@@ -42,25 +51,25 @@ $(PIPELINE_BUILD)/etu_pipeline.result: $(PIPELINE_BUILD)/etu_pipeline.verifier
 	  { echo "model: no state count in $$log" >&2; exit 1; }; \
 	echo "etu_pipeline:" $$summary > $@
 
-# the planted fault must be found with its own error
-model-pipeline-selftest: $(PIPELINE_BUILD)/planted.found
-	@cat $<
+# each planted fault must be found with its own error
+model-pipeline-selftest: $(PIPELINE_CASE_FILES:=.found)
+	@cat $^
 
-$(PIPELINE_BUILD)/planted.m: $(PIPELINE_MODEL)
+$(PIPELINE_BUILD)/planted/%.m: $(PIPELINE_MODEL)
 	@mkdir -p $(@D)
-	sed '$(PIPELINE_PLANT)' $< > $@
+	sed '$(PIPELINE_PLANT_$*)' $< > $@
 	! cmp -s $< $@
 
-$(PIPELINE_BUILD)/planted.verifier: $(PIPELINE_BUILD)/planted.m | pipeline-rumur
-	$(PIPELINE_RUMUR) --threads 4 --output $(@:.verifier=.c) $<
+$(PIPELINE_BUILD)/planted/%.verifier: $(PIPELINE_BUILD)/planted/%.m | pipeline-rumur
+	$(PIPELINE_RUMUR) --threads $(PIPELINE_THREADS) --output $(@:.verifier=.c) $<
 	$(PIPELINE_CC) -o $@ $(@:.verifier=.c)
 
-$(PIPELINE_BUILD)/planted.found: $(PIPELINE_BUILD)/planted.verifier
+$(PIPELINE_BUILD)/planted/%.found: $(PIPELINE_BUILD)/planted/%.verifier
 	@rm -f $@
 	@log=$(@:.found=.log); status=0; \
 	timeout $(PIPELINE_TIMEOUT) $< > $$log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "model: planted fault was not found, see $$log" >&2; exit 1; fi; \
-	if [ $$status -ne 1 ]; then echo "model: planted fault did not run to an error (exit $$status), see $$log" >&2; exit 1; fi; \
-	grep -q 'Assertion failed: .*$(PIPELINE_PLANT_EXPECT)' $$log || \
-	  { echo "model: planted fault raised another error, see $$log" >&2; exit 1; }; \
-	echo "etu_pipeline planted fault found: $(PIPELINE_PLANT_EXPECT)" > $@
+	if [ $$status -eq 0 ]; then echo "model: planted fault $* was not found, see $$log" >&2; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "model: planted fault $* did not run to an error (exit $$status), see $$log" >&2; exit 1; fi; \
+	grep -q 'Assertion failed: .*$(PIPELINE_EXPECT_$*)' $$log || \
+	  { echo "model: planted fault $* raised another error, see $$log" >&2; exit 1; }; \
+	echo "etu_pipeline planted fault $* found: $(PIPELINE_EXPECT_$*)" > $@

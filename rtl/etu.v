@@ -512,6 +512,7 @@ module etu #(
   wire [7:0]   token_arrived;
   wire [255:0] token_step;
   wire [7:0]   token_accepted;
+  wire [7:0]   token_released;
   wire [7:0]   token_send;
   wire [31:0]  token_send_step;
   wire         edge_request;
@@ -521,8 +522,6 @@ module etu #(
   wire         release_valid;
   wire [31:0]  release_step;
   wire         edge_sent;
-  wire [31:0]  lanes_done_step;
-  wire         lanes_done_valid;
   wire         local_mark;
   wire [31:0]  current_step;
 
@@ -549,6 +548,7 @@ module etu #(
     .token_arrived    (token_arrived),
     .token_step       (token_step),
     .token_accepted   (token_accepted),
+    .token_released   (token_released),
     .token_send       (token_send),
     .token_send_step  (token_send_step),
     .prefetch_valid   (prefetch_valid),
@@ -561,8 +561,6 @@ module etu #(
     .release_valid    (release_valid),
     .release_step     (release_step),
     .edge_sent        (edge_sent),
-    .lanes_done_step  (lanes_done_step),
-    .lanes_done_valid (lanes_done_valid),
     .local_mark       (local_mark),
     .current_step     (current_step)
   );
@@ -689,6 +687,7 @@ module etu #(
         .token_arrived       (token_arrived[k]),
         .token_step          (token_step[k*32 +: 32]),
         .token_accepted      (token_accepted[k]),
+        .token_released      (token_released[k]),
         .token_send          (token_send[k]),
         .token_send_step     (token_send_step),
         .queue_write         (queue_write[k]),
@@ -779,8 +778,6 @@ module etu #(
     .release_valid        (release_valid),
     .release_step         (release_step),
     .edge_sent            (edge_sent),
-    .lanes_done_step      (lanes_done_step),
-    .lanes_done_valid     (lanes_done_valid),
     .read_request         (read_request),
     .read_data            (read_data),
     .head_valid           (head_valid),

@@ -30,6 +30,7 @@ module etu_barrier (
   input  [7:0]   token_arrived,
   input  [255:0] token_step,
   output [7:0]   token_accepted,
+  output [7:0]   token_released,
   output [7:0]   token_send,
   output [31:0]  token_send_step,
 
@@ -41,8 +42,6 @@ module etu_barrier (
   output         release_valid,
   output [31:0]  release_step,
   input          edge_sent,
-  input  [31:0]  lanes_done_step,
-  input          lanes_done_valid,
 
   // local input
   input          local_mark,
@@ -118,6 +117,7 @@ module etu_barrier (
         .release_pulse (release_reg),
         .delivered     (delivered[k]),
         .accepted      (token_accepted[k]),
+        .released      (token_released[k]),
         .token_error   (token_step_error[k])
       );
     end
@@ -214,8 +214,10 @@ module etu_barrier (
 
   // edge beats of at most two released steps wait, oldest first. A release
   // needs the edge beat of the step before the last one, which bounds the
-  // live steps to the four that the tags cover.
-  wire lanes_ok = lanes_done_valid & ((lanes_done_step[1:0] - current[1:0]) != 2'd3);
+  // live steps to the four that the tags cover. The local output holds the
+  // older one until the lanes have delivered the step before it, and the
+  // request rests for a cycle after a transfer while that test turns to the
+  // next step.
   wire pop_newer = edge_sent & edge_newer;
   wire push_older = advance & ~(edge_pending & ~edge_sent);
   wire push_newer = advance & edge_pending & ~edge_sent;
@@ -228,11 +230,11 @@ module etu_barrier (
     end else begin
       if (push_older) begin
         edge_pending <= 1'b1;
-        edge_request_reg <= ~started | (lanes_ok & ~edge_sent);
+        edge_request_reg <= ~edge_sent;
       end else if (edge_sent) begin
         edge_pending <= edge_newer;
         edge_request_reg <= 1'b0;
-      end else if (edge_pending & lanes_ok) begin
+      end else if (edge_pending) begin
         edge_request_reg <= 1'b1;
       end
       if (push_newer) begin

@@ -16,12 +16,14 @@ module etu_barrier_link (
 
   output        delivered,
   output        accepted,
+  output        released,
   output        token_error
 );
 
   reg [31:0] expected;
   reg        fresh;
   reg        error_reg;
+  reg        released_reg;
 
   // a token is checked against the step after the previous token. The first
   // token after reset, and the one after the closing token of a disable, is
@@ -69,7 +71,19 @@ module etu_barrier_link (
     end
   end
 
+  // the step of the last token is released here. A token taken in this
+  // cycle is left out, so that the link does not clear its new ahead flag
+  // with the test of the token before.
+  always @(posedge clk) begin
+    if (reset) begin
+      released_reg <= 1'b0;
+    end else begin
+      released_reg <= ~accept & (expected == step_next);
+    end
+  end
+
   assign accepted = accept;
+  assign released = released_reg;
   assign token_error = error_reg;
 
 endmodule

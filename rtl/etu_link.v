@@ -17,6 +17,7 @@ module etu_link (
   output        token_arrived,
   output [31:0] token_step,
   input         token_accepted,
+  input         token_released,
   input         token_send,
   input  [31:0] token_send_step,
 
@@ -42,7 +43,6 @@ module etu_link (
 
   wire        ingress_idle;
   wire        egress_idle;
-  wire [31:0] sent_step;
 
   etu_link_ingress u_ingress (
     .clk                 (clk),
@@ -71,7 +71,6 @@ module etu_link (
     .shift_enable    (shift_enable),
     .token_send      (token_send),
     .token_send_step (token_send_step),
-    .sent_step       (sent_step),
     .queue_write     (queue_write),
     .queue_data      (queue_data),
     .queue_space     (queue_space),
@@ -82,20 +81,20 @@ module etu_link (
     .idle            (egress_idle)
   );
 
-  // the partner's last token is ahead of every token sent here only while
-  // the partner runs ahead of a link that has just been enabled again. Its
-  // frames stay hidden from the lane until this chip sends that token too.
+  // the partner's last token is ahead while its step is not yet released
+  // here, and its frames stay hidden from the lane until the barrier has
+  // released it, whether or not the link carries that token. The last token
+  // build stands for the last release, so the flag can also rise for a
+  // token of the step just released.
   reg         ahead;
-  wire [31:0] sent_next = token_send ? token_send_step : sent_step;
-  wire [31:0] distance = token_step - sent_next;
-  wire        beyond = ~distance[31] & (distance != 32'd0);
+  wire [31:0] lead = token_send_step - token_step;
 
   always @(posedge clk) begin
     if (reset) begin
       ahead <= 1'b0;
     end else if (token_accepted) begin
-      ahead <= beyond;
-    end else if (token_send) begin
+      ahead <= lead[31];
+    end else if (token_released) begin
       ahead <= 1'b0;
     end
   end

@@ -5,7 +5,6 @@ module etu_link_egress (
 
   input         token_send,
   input  [31:0] token_send_step,
-  output [31:0] sent_step,
 
   input         queue_write,
   input  [63:0] queue_data,
@@ -180,7 +179,6 @@ module etu_link_egress (
     end
   end
 
-  assign sent_step = repeater_step;
   assign queue_space = space_reg;
   assign out_valid = out_valid_reg;
   assign out_token = out_token_reg;

@@ -20,8 +20,6 @@ module etu_local_out (
   input          release_valid,
   input  [31:0]  release_step,
   output         edge_sent,
-  output [31:0]  lanes_done_step,
-  output         lanes_done_valid,
 
   // frame buffers, link k in bit k, bits 2k+1 to 2k, 4k+3 to 4k and 64k+63 to 64k
   output [7:0]   read_request,
@@ -38,9 +36,8 @@ module etu_local_out (
 
   reg         released;
   reg [1:0]   released_tag;
-  reg [7:0]   pending;
-  reg [31:0]  done_step;
-  reg         done_valid;
+  reg [1:0]   edge_tag;
+  reg         lanes_clear;
   reg [3:0]   credit_return;
   reg         out_valid;
   reg         out_kind;
@@ -64,14 +61,14 @@ module etu_local_out (
   wire [3:0]   half_link;
   wire [7:0]   half_tag;
   wire [255:0] half_data;
-  wire [3:0]   delivered;
+  wire [3:0]   edge_clear;
   wire [3:0]   lane_idle;
   wire [3:0]   queue_valid;
   wire [267:0] queue_data;
   wire [3:0]   candidate_valid;
   wire [267:0] candidate;
   wire         out_free = ~out_valid | local_out_ready;
-  wire         edge_go = edge_request & ~(out_valid & out_kind);
+  wire         edge_go = edge_request & lanes_clear & ~(out_valid & out_kind);
   wire [3:0]   moved = candidate_valid & {4{out_free & ~edge_go}};
 
   genvar j;
@@ -100,11 +97,13 @@ module etu_local_out (
         .released       (released),
         .released_tag   (released_tag),
         .credit_return  (credit_return[j]),
+        .moved          (moved[j]),
+        .edge_tag       (edge_tag),
         .half_valid     (half_valid[j]),
         .half_link      (half_link[j]),
         .half_tag       (half_tag[2*j +: 2]),
         .half_data      (half_data[64*j +: 64]),
-        .delivered      (delivered[j]),
+        .edge_clear     (edge_clear[j]),
         .inactive_frame (inactive_frame_error[2*j +: 2]),
         .idle           (lane_idle[j])
       );
@@ -185,46 +184,18 @@ module etu_local_out (
     end
   end
 
-  // steps that every lane has delivered
-  wire [3:0] lane_ahead;
-  wire       advance = &lane_ahead;
-
-  generate
-    for (j = 0; j < 4; j = j + 1) begin : gen_pending
-      assign lane_ahead[j] = pending[2*j +: 2] != 2'd0;
-
-      always @(posedge clk) begin
-        if (reset) begin
-          pending[2*j +: 2] <= 2'd0;
-        end else begin
-          pending[2*j +: 2] <= pending[2*j +: 2] + {1'b0, delivered[j]} - {1'b0, advance};
-        end
-      end
-    end
-  endgenerate
-
+  // the lanes' test for the next cycle takes in this cycle's moves, so the
+  // edge beat can fill the empty cycle after a step's finish while the
+  // output select still starts from a register. The tag starts at step -1.
   always @(posedge clk) begin
     if (reset) begin
-      done_valid <= 1'b0;
+      edge_tag <= 2'd3;
+      lanes_clear <= 1'b0;
     end else begin
-      done_valid <= done_valid | advance;
-    end
-  end
-
-  wire clock_done;
-
-  etu_clock_gate u_gate_done (
-    .clk         (clk),
-    .enable      (reset | advance),
-    .test_enable (shift_enable),
-    .clk_gated   (clock_done)
-  );
-
-  always @(posedge clock_done) begin
-    if (reset | ~done_valid) begin
-      done_step <= 32'd0;
-    end else begin
-      done_step <= done_step + 32'd1;
+      if (edge_sent) begin
+        edge_tag <= edge_step[1:0];
+      end
+      lanes_clear <= &edge_clear;
     end
   end
 
@@ -235,8 +206,6 @@ module etu_local_out (
   assign local_out_lane_link = out_lane_link;
   assign local_out_lane_tag = out_lane_tag;
   assign edge_sent = out_valid & out_kind & local_out_ready;
-  assign lanes_done_step = done_step;
-  assign lanes_done_valid = done_valid;
   assign drained = ~out_valid & (&lane_idle) & ~|queue_valid;
 
 endmodule

@@ -20,11 +20,13 @@ module etu_local_out_lane (
 
   // east end
   input          credit_return,
+  input          moved,
+  input  [1:0]   edge_tag,
   output         half_valid,
   output         half_link,
   output [1:0]   half_tag,
   output [63:0]  half_data,
-  output         delivered,
+  output         edge_clear,
 
   output [1:0]   inactive_frame,
   output         idle
@@ -102,6 +104,8 @@ module etu_local_out_lane (
 
   // a finished step is delivered once every flit read before the finish
   // has left the east end queue, which the returned credits count.
+  wire [2:0] drain_left = drain - {2'd0, credit_return & (drain != 3'd0)};
+
   always @(posedge clk) begin
     if (reset) begin
       drain <= 3'd0;
@@ -110,10 +114,17 @@ module etu_local_out_lane (
       drain <= CREDITS - credits_next;
       waiting <= 1'b1;
     end else begin
-      drain <= drain - {2'd0, credit_return & (drain != 3'd0)};
+      drain <= drain_left;
       waiting <= waiting & (drain != 3'd0);
     end
   end
+
+  // the step of the last edge beat sent is delivered next cycle once the
+  // lane has left it and its last flit moves now or has moved. Credits come
+  // back a cycle after the move, so drain_left is the count still to move.
+  // A finish in this cycle counts from the next.
+  wire [1:0] edge_distance = tag - edge_tag;
+  wire       settled = ~waiting | (drain_left == 3'd0) | (drain_left == 3'd1) & moved;
 
   // fetch and halfway register
   always @(posedge clk) begin
@@ -156,7 +167,7 @@ module etu_local_out_lane (
   assign half_link = half_link_reg;
   assign half_tag = half_tag_reg;
   assign half_data = half_data_reg;
-  assign delivered = waiting & (drain == 3'd0);
+  assign edge_clear = edge_distance[1] | (edge_distance == 2'd1) & settled;
   assign inactive_frame = inactive_reg;
   assign idle = ~fetch_valid & ~half_valid_reg & ~waiting & (credits == CREDITS);
 

@@ -261,8 +261,19 @@ module etu_schedule (
   end
 
 `ifndef SYNTHESIS
+  // every flop starts random at power-on, the reset flop among them, so the
+  // checks wait for a reset to act. Only a reset sets the guard, and the
+  // guard alone has a start value.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen & !reset) begin
       assert (!(read_go & write_go & (fetch[0] == buffer_number[0])));
       assert (!(push & head_valid & next_valid & ~pop));
       assert (!(prefetch_take & ~head_valid));
