@@ -27,7 +27,7 @@ lock:
 function:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function: function
 

@@ -51,7 +51,8 @@
       "+test=enables +seed=6",
       "+test=errors +seed=7 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=bist +seed=8",
-      "+test=axi +seed=9"
+      "+test=axi +seed=9",
+      "+test=traffic +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

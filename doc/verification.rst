@@ -105,6 +105,11 @@ bits of a token of the current or next step.
        reset, and from the twelfth ``clk_core`` cycle of a configuration
        reset the slave's ready and valid outputs are low. Ten cycles after a
        core reset ends ``link_in_reset`` is low.
+   * - BIST sequence
+     - ``link_in_reset`` is high for exactly 3,859 cycles of a BIST
+       (3,840 of March C-, 2 of collection, 16 of closing reset and the
+       cycle that clears ``busy``, one register behind the test
+       controller), and ``test_bist_done`` is high in the last of them only.
    * - registers and responses
      - Reset values, widths, read-back, the common snapshot of ``_HI``
        reads, write-only and read-only registers, and the responses OKAY,
@@ -166,7 +171,8 @@ Runs
 
 Each run is one entry of the bench's plusargs. ``make bench`` (the fragment
 ``tb/bench.mk``) builds the testbench with Verilator under ``build/tb`` and
-fails if any run lacks ``BENCH PASS``. For these builds the three kit cells
+fails if any run lacks ``BENCH PASS``. ``BENCH_DIR`` moves the build to
+another folder. For these builds the three kit cells
 that the RTL instantiates have small behavioural models in ``tb/cells``, and
 the macros use ``tb/models``.
 
@@ -182,7 +188,9 @@ the macros use ``tb/models``.
        Steps of 60 frames on the even links, then on the odd links, then
        random counts up to 60, the same on every lane. The barrier is held
        at step 0 while the ring fills.
-     - All scoreboards, and the figures below.
+     - All scoreboards, and the figures below. The run fails when
+       ``cycles_per_record`` is over 4 or either local bus moves fewer than
+       256 bits a cycle.
      - R1, R7, R24, R31
    * - ``+test=latency +seed=2``
      - All links, local bit off, no frames. Each partner answers token
@@ -197,8 +205,10 @@ the macros use ``tb/models``.
        during it, a configuration reset alone in mid-traffic, both together.
        A core reset started in each of 30 cycles of an access, accesses
        started in each of the first ten cycles after a core reset, and a
-       configuration reset started in each of 24 cycles of an access, each
-       followed at once by an access. Every reset at its minimum length.
+       configuration reset started in each of 24 cycles of a write and of
+       8 cycles of a read, each followed at once by an access. The master
+       withdraws a read's address when the reset comes. Every reset at its
+       minimum length.
      - Outputs in reset, inputs ignored in reset, registers at reset values,
        SLVERR in a core reset, OKAY from the eighth cycle after it, a write
        either done or not after a configuration reset, traffic checked
@@ -213,7 +223,7 @@ the macros use ``tb/models``.
        then 30% back-pressure on the local output.
      - All scoreboards, with the egress queue of link 2 full under marks
        and releases. The run fails unless the local input is held back by a
-       full egress queue for at least one cycle (161 cycles with seed 4).
+       full egress queue for at least one cycle (138 cycles with seed 4).
      - R1, R6, R20, R23
    * - ``+test=schedule +seed=5``
      - The vector tables. Marks at random delays while the ring fills, a
@@ -258,7 +268,7 @@ the macros use ``tb/models``.
        drained, traffic after each BIST, a core reset at the end, and two
        capture windows in test mode with ``CAPTURE`` at 2 and 6.
      - ``bist_refused`` and no reset on a refused start,
-       ``link_in_reset`` during BIST, ``test_bist_done`` low during it and
+       the BIST sequence, ``test_bist_done`` low during it and
        high after, ``BIST_STATUS`` of done without fault, every other
        register at its reset value after BIST, traffic again, the result
        cleared by a core reset. In capture, link 0 is offered a new token
@@ -279,6 +289,18 @@ the macros use ``tb/models``.
        and data are both in, ``time_zero``, ``shadow_refused``,
        ``control_refused``, ``running``.
      - R25
+   * - ``+test=traffic +seed=10``
+     - All links and the local bit. Random counts of 1 to 60 frames both
+       ways, with half of the steps of each link left empty, so that the
+       next step in a frame buffer can be one to three tags on. Then each
+       link in turn returns no egress credit until its egress queue is full
+       and the local input is held back, then one credit in four cycles,
+       with 40 to 60 frames a step. Then sparse steps again with 50%
+       back-pressure on the local output.
+     - All scoreboards. The run fails unless every link's egress queue
+       fills (ETU credits at 2 or fewer and the local input held back) in
+       its turn.
+     - R1, R6, R20, R23
 
 Figures
 -------
@@ -304,11 +326,11 @@ Figures
      - at least 256
    * - ``local_out_bits_per_cycle``
      - workload
-     - 255.0 (missed)
+     - 256.0
      - at least 256
    * - ``local_turnaround_cycles``
      - workload
-     - 17.2
+     - 15.5
      - reported
 
 ``cycles_per_record`` is taken from two reads of ``WRITE_POINTER`` 1,600
@@ -324,8 +346,9 @@ Results
 -------
 
 The runs were made with Verilator 5.046 on the RTL as it stands, with the
-macro models of ``tb/models`` and the cell models of ``tb/cells``. Together
-they take about 6 s of processor time.
+macro models of ``tb/models`` and the cell models of ``tb/cells``. The bench
+check of the sign-off run gives 5.9 s of simulation for the ten runs
+together (``rtl_simulation_s``), against the budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -335,57 +358,130 @@ they take about 6 s of processor time.
      - cycles
    * - workload
      - pass
-     - 5,889
+     - 5,595
    * - latency
      - pass
-     - 2,425
+     - 2,197
    * - resets
      - pass
-     - 7,543
+     - 7,053
    * - order
      - pass
-     - 8,387
+     - 8,395
    * - schedule
      - pass
-     - 20,615
+     - 19,585
    * - enables
      - pass
-     - 3,647
+     - 3,287
    * - errors
-     - fail, listed miss
-     - 1,545
+     - pass
+     - 2,351
    * - bist
      - pass
-     - 13,119
+     - 12,395
    * - axi
      - pass
-     - 6,033
+     - 5,187
+   * - traffic
+     - pass
+     - 19,403
 
-The errors run fails at cycle 1545. Link 2 takes token 4 in cycle 1494, then
-a token with step 11 in cycle 1526, three frames and token 5. The wrong
-token must be discarded with ``token_step`` set, so the frames belong to
-step 4, but lane 1 goes on to the frames of link 3 in step 4 without
-delivering those of link 2. From other random starts the same token leaves
-the frames of link 2 behind and the next edge beat goes out without them.
+Every run also passes from a start of all ones and from
+``+verilator+rand+reset+2`` with ``+verilator+seed+6`` and with
+``+verilator+seed+11``.
 
-``local_out_bits_per_cycle`` misses its target because the edge beat of step
-``s`` is placed inside the frame stream of step ``s``. In the workload run
-the last frame of step 2 leaves in cycle 2717, the frames of step 3 start in
-cycle 2719, and edge beat 3 takes cycle 2722. Each such step loses one cycle
-in its window.
+Coverage and mutants
+--------------------
 
-Two more faults show only from a random start:
+Both figures come from the sign-off command over the ten runs of the bench,
+with no extra bench, no exclusion and no module kept from mutation:
 
-* The errors run starts from a random state, and from there the three frames
-  that disabled link 7 receives in cycles 470 to 472, before the run starts,
-  are never discarded. ``inactive_frame`` of link 7 stays clear, three ingress
-  credits never return and ``STATUS.drained`` stays low, although a full
-  core reset preceded them. From a start of zeros the credits return in
-  cycles 1410 to 1412. The run stops at the wrong-step token first, so this
-  shows only with that token left out.
-* From ``+verilator+rand+reset+2`` with ``+verilator+seed+6`` an assertion
-  in the schedule unit fails at 1 ns, before reset has acted, and ends the
-  run.
+.. code-block:: none
+
+   signoff run signoff/etu.toml --only design,bench,coverage -j 3 --out build/cover/coverage
+   signoff run signoff/etu.toml --only mutants -j 3 --out build/cover/mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - result
+     - bar
+   * - lines
+     - 941 of 941 (100%)
+     - 90%
+   * - branches
+     - 396 of 396 (100%)
+     - 90%
+   * - mutants over all modules
+     - 28 of 30 caught (93.3%), one more set aside as a RAM's idle pins
+     - 26 of 30
+   * - mutants in control logic
+     - 19 of 20 caught (95%), one more proved equivalent
+     - 14 of 20
+
+The else arm of the read state in the AXI4-Lite slave is reached only by a
+read whose address is withdrawn, which the resets run does with a
+configuration reset during the read. Three mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``etu_frame_buffer.v:117``, bit 1 of ``tag_after_3`` stuck at 0 in
+       link 5
+     - The head tag takes a wrong value for one cycle when a frame three
+       tags on arrives at an empty buffer, and the search puts it right in
+       the next cycle. The lane sees it only if it reads in that cycle with
+       its own tag equal to the wrong one, which needs the lane two steps
+       behind the release with the local bit off. The traffic run makes the
+       three-tag jump, but not that alignment.
+   * - ``etu_barrier.v:306``, the barrier's ``enable_refused`` never
+       pulses
+     - The register file already refuses every command that is illegal
+       when it is written. The barrier's own refusal matters only for a
+       ``cancel`` written in the cycle in which the release consumes the
+       change. A ``cancel`` written one cycle earlier meets the release in
+       the barrier, and the change then takes effect without a flag. The
+       ports cannot tell these two cycles apart without the internal cycle
+       of the write.
+   * - ``etu_sram_frame.v:23``, ``bist_in_range`` inverted in link 4
+       (control)
+     - The collar then tests the 128 words over addresses 128 to 255
+       instead of 0 to 127, which is the same March C- on the same words.
+       Only a macro with a fault would show it, and the macro models hold
+       none.
+
+Planted faults
+--------------
+
+``make bench-selftest`` shows that the checks of the BIST sequence, of the
+local bus rates and of the egress queues fail on a bad design. Each case in ``tests/cases`` is a patch of one RTL file,
+applied to a copy under ``build/tb/cases``, and the named run must stop
+with the given failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - fault
+     - run and failure
+   * - ``etu_tb_bist_done_early.patch``
+     - ``test_bist_done`` set in every cycle of the closing reset
+     - bist, ``test_bist_done`` high in 16 cycles of the BIST reset
+   * - ``etu_tb_bist_short.patch``
+     - March C- finishes one cycle early
+     - bist, ``link_in_reset`` held for 3,858 cycles
+   * - ``etu_tb_ahead_kept.patch``
+     - a link keeps its frames hidden until the partner's next token
+     - workload, local output below 256 bits a cycle
+   * - ``etu_tb_egress_tail.patch``
+     - the egress queue writes every flit to entry 0
+     - traffic, a frame on link 0 that differs from the one the core sent
+
+All four cases fail as stated.
 
 Readings of the specification
 -----------------------------
@@ -441,14 +537,15 @@ Not covered
   the gate-level shift, capture and BIST simulations of the final netlist
   (R9).
 * BIST with a faulty macro: the macro models hold no fault, so only the
-  passing result and its registers are checked.
+  passing result, its registers and the length of the sequence are
+  checked.
 * The single port of a schedule bank (R3) is seen by the testbench only
   through the records of edge beats, since it does not reach inside the
   design. The schedule unit's own assertion on the bank requests runs in
   every RTL run.
 * ``local_in_ready`` high outside the conditions that lower it is checked
-  only through the workload figures, since the depth of the egress queues
-  is not part of the interface.
+  only through the workload's rate of 256 bits a cycle, since the depth of
+  the egress queues is not part of the interface.
 * A flag set and cleared in the same cycle, an overrun that hits a token,
   and the precedence between a partial strobe and an unmapped address.
 * Any ``DESIGN_CLOCKS`` other than 12, and any phase of ``clk_cfg`` other

@@ -400,6 +400,8 @@ module etu_tb;
   bit  reset_seen;
   bit  observing;
   bit  bist_hold;
+  int  bist_reset_cycles;
+  int  bist_done_early;
   bit  capture_hold;
   bit  garbage_in_reset;
 
@@ -507,6 +509,7 @@ module etu_tb;
   int  traffic_pattern;
   int  frames_min;
   int  frames_max;
+  int  frames_none_percent;
   int  inject_bad_token_link;
   int  inject_repeat_link;
   int  inject_over_link;
@@ -699,7 +702,10 @@ module etu_tb;
         if (k == 2) return (salt == 1 && step % 2 == 0) ? FRAME_LIMIT : below(4);
         return below(frames_max + 1);
       end
-      default: return frames_min + below(frames_max - frames_min + 1);
+      default: begin
+        if (chance(frames_none_percent)) return 0;
+        return frames_min + below(frames_max - frames_min + 1);
+      end
     endcase
   endfunction
 
@@ -1215,6 +1221,13 @@ module etu_tb;
     end
     cfg_low = rst_cfg_n ? 0 : cfg_low + 1;
     if (reset_seen) reset_outputs_check();
+    if (!bist_hold) begin
+      bist_reset_cycles = 0;
+      bist_done_early = 0;
+    end else if (link_in_reset) begin
+      bist_reset_cycles++;
+      if (test_bist_done) bist_done_early++;
+    end
     observing = reset_seen && rst_core_n && !bist_hold && !capture_hold;
     // ready stays low through the cycle in which the edge beat is transferred
     if (observing && core_on && ready_low_required && local_in_ready)
@@ -1635,6 +1648,12 @@ module etu_tb;
     $display("FIGURE local_in_bits_per_cycle %0.1f", in_rate);
     $display("FIGURE local_out_bits_per_cycle %0.1f", out_rate);
     $display("FIGURE local_turnaround_cycles %0.1f", turnaround_count > 0 ? real'(turnaround_sum) / real'(turnaround_count) : 0.0);
+
+    // both local buses must move 256 bits a cycle
+    if (in_cycles == 0 || in_bits < 256 * in_cycles)
+      fail($sformatf("local input moves %0d bits in %0d cycles, below 256 bits a cycle", in_bits, in_cycles));
+    if (cycles == 0 || bits < 256 * cycles)
+      fail($sformatf("local output moves %0d bits in %0d cycles, below 256 bits a cycle", bits, cycles));
   endtask
 
   task automatic finish_run(bit [31:0] errors_expected = 0, bit [31:0] link_errors_expected = 0);
@@ -1707,6 +1726,8 @@ module etu_tb;
     cfg_read(WRITE_POINTER, second_pointer);
     if (second_pointer <= first_pointer) fail($sformatf("WRITE_POINTER goes from %0d to %0d", first_pointer, second_pointer));
     else $display("FIGURE cycles_per_record %0.3f", 1600.0 / real'(second_pointer - first_pointer));
+    if (4 * (second_pointer - first_pointer) < 1600)
+      fail($sformatf("the ring fills by %0d records in 1600 cycles, fewer than one in 4 cycles", second_pointer - first_pointer));
     if (second_pointer > 520) fail($sformatf("WRITE_POINTER %0d is more than 512 records ahead of step 0", second_pointer));
 
     // steady traffic on every link and both local buses
@@ -2043,9 +2064,12 @@ module etu_tb;
       end
     end
     clear_core_state();
+    $display("BIST took %0d cycles, link_in_reset high for %0d", cycle - start, bist_reset_cycles);
+    // link_in_reset follows the test controller by one register, so it is high for 3840 + 2 + 16 + 1 cycles
+    if (bist_reset_cycles != 3859) fail($sformatf("BIST holds link_in_reset for %0d cycles, expected 3859", bist_reset_cycles));
+    if (bist_done_early != 1) fail($sformatf("test_bist_done is high in %0d cycles of the BIST reset, expected the last one only", bist_done_early));
     bist_hold = 0;
     wait_cycles(12);
-    $display("BIST took %0d cycles", cycle - start);
     cfg_expect(BIST_STATUS, status_expected);
     if (!test_bist_done || test_bist_fail) fail("test_bist_done or test_bist_fail is wrong after BIST");
   endtask
@@ -2442,6 +2466,44 @@ module etu_tb;
     finish_run();
   endtask
 
+  task automatic test_traffic();
+    int held;
+    traffic_pattern = PATTERN_RANDOM;
+    frames_min = 1;
+    frames_max = FRAME_LIMIT;
+    frames_none_percent = 50;
+    core_gap_max = 2;
+    core_interleave = 1;
+    for (int k = 0; k < LINKS + zero; k++) partner_delay_max[k] = 6;
+    bring_up(9'h1FF);
+
+    // half the steps carry no frame on a link, so a buffer's next step can be up to three tags on
+    wait_edge(40);
+
+    // each link in turn returns no egress credit until its queue fills, then one in four cycles
+    frames_min = 40;
+    frames_none_percent = 0;
+    for (int k = 0; k < LINKS + zero; k++) begin
+      held = held_back;
+      partner_return_percent[k] = 0;
+      for (int waited = 0; waited < 3000 && (held_back == held || etu_credit[k] > 2); waited += 10) wait_cycles(10);
+      if (held_back == held || etu_credit[k] > 2) fail($sformatf("the egress queue of link %0d never fills", k));
+      partner_return_percent[k] = 100;
+      partner_return_every[k] = 4;
+      wait_edge(edge_next + 2);
+      partner_return_every[k] = 1;
+    end
+
+    // sparse steps again under back-pressure on the local output
+    frames_min = 1;
+    frames_none_percent = 50;
+    out_ready_percent = 50;
+    wait_edge(edge_next + 20);
+    out_ready_percent = 100;
+    wait_edge(edge_next + 4);
+    finish_run();
+  endtask
+
   // resets
   task automatic core_reset_during(int delay, output longint asserted);
     wait_cycles(delay);
@@ -2563,6 +2625,21 @@ module etu_tb;
       old_target = data;
     end
 
+    // the same for reads, whose address the master withdraws when the reset comes
+    for (int delay = 0; delay < 8 + zero; delay++) begin
+      cfg_tick();
+      fork
+        axi_call(0, ID, 0, 0, -1);
+        begin
+          wait_cycles(delay);
+          cfg_reset();
+        end
+      join
+      if (!axi_lost && (axi_response != OKAY || axi_read_data != {24'h4554_01, 8'(CLOCKS)}))
+        fail($sformatf("read of ID around a configuration reset answers %0d with %h", axi_response, axi_read_data));
+      cfg_expect(ID, {24'h4554_01, 8'(CLOCKS)});
+    end
+
     bring_up(9'h1FF);
     wait_edge(6);
     finish_run();
@@ -2579,6 +2656,7 @@ module etu_tb;
       "errors": test_errors();
       "bist": test_bist();
       "axi": test_axi();
+      "traffic": test_traffic();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
@@ -2620,6 +2698,7 @@ module etu_tb;
     core_gap_max = 0;
     core_interleave = 0;
     frames_min = 0;
+    frames_none_percent = 0;
     inject_bad_token_link = -1;
     inject_repeat_link = -1;
     inject_over_link = -1;
