@@ -26,9 +26,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # Functional mode: every clock mux selects its functional clock, and the
-# capture control passes clk_core and clk_cfg without gating.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# capture control passes clk_core and clk_cfg without gating. The flow sets
+# ::etu_test_pins_free and leaves both pins free, because OpenSTA passes no
+# clock edge through a clock gate whose enable is held at 1 and the port
+# budgets below would then have no register to count from.
+if {![info exists ::etu_test_pins_free]} {
+  # functional clocks through every clock mux and capture gate
+  set_case_analysis 0 [get_ports test_mode]
+  # every scan input deselected
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

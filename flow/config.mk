@@ -24,7 +24,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-export SKIP_REPORT_METRICS = 0
+# report_checks -from an input that gates the clock ahead of its reference
+# pin does not end (test_mode and scan_en are left free in the flow).
+export SKIP_REPORT_METRICS = 1
 
 # synthesis
 export CORNER = WC
@@ -66,5 +68,30 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export POST_DETAIL_PLACE_TCL = $(ETU_ROOT)/flow/connect.tcl
 
+# clock tree
+# The stock step would repair timing against ideal port budgets, so cts.tcl
+# sources the SDC again with the tree built and repairs in both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(ETU_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(ETU_ROOT)/flow/cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_SNAPSHOTS = 1
+# Margins in ps. Sign-off reads hold per corner with the SPEF of each, which
+# can differ from the flow's estimate by a few ps. A 15 ps hold margin put a
+# buffer on nearly every scan input (12,676 of them before the limit stopped
+# repair), so the margin is kept small.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
+
 # global route
 export ETU_GROUTE_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(ETU_ROOT)/flow/final_pre.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 FLOW_THREADS ?= 8
 
-FLOW_DIR := $(ETU_ROOT)/build/flow
+FLOW_DIR ?= $(ETU_ROOT)/build/flow
 FLOW_RESULTS := $(FLOW_DIR)/results/asap7/etu/base
 FLOW_STAMPS := $(FLOW_DIR)/stamps
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
@@ -23,7 +23,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # config.mk sections that a stage reads
-flow_section = awk '/^\# (design|synthesis|floorplan|placement|global route)$$/ {keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(ETU_ROOT)/flow/config.mk
+flow_section = awk '/^\# (design|synthesis|floorplan|placement|clock tree|global route|route|finish)$$/ {keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(ETU_ROOT)/flow/config.mk
 
 # $(1) stage, $(2) input files, $(3) config section, $(4) upstream stage, $(5) result, $(6) commands
 define flow_stage
@@ -49,8 +49,14 @@ FLOW_FLOORPLAN_INPUTS = $(ETU_ROOT)/constraints/func.sdc $(ETU_ROOT)/flow/sdc.tc
 	$(ETU_ROOT)/flow/scan_replace.tcl
 FLOW_PLACE_INPUTS = $(ETU_ROOT)/flow/scan_stitch.tcl $(ETU_ROOT)/flow/connect.tcl
 FLOW_GROUTE_INPUTS = $(ETU_ROOT)/flow/groute.tcl
+FLOW_CTS_INPUTS = $(ETU_ROOT)/flow/cts_pre.tcl $(ETU_ROOT)/flow/cts.tcl
+FLOW_GRT_INPUTS = $(FLOW_HOME)/platforms/asap7/fastroute.tcl
+FLOW_ROUTE_INPUTS =
+FLOW_FINAL_INPUTS = $(ETU_ROOT)/flow/final_pre.tcl
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place groute flow-check flow-check-selftest flow-image
+.PHONY: synth floorplan place groute cts grt route final gds flow-check flow-check-selftest flow-image flow-congestion
 
 synth:
 	$(if $(strip $(ETU_VERILOG)),,$(error flow: no RTL, neither design.json nor rtl/*.v))
@@ -74,6 +80,26 @@ groute: place
 	$(call flow_stage,groute,$(FLOW_GROUTE_INPUTS),global route,place,$(FLOW_RESULTS)/3_6_groute.odb,\
 	  $(FLOW_ORFS) run RUN_SCRIPT=$(ETU_ROOT)/flow/groute.tcl RUN_LOG_NAME_STEM=3_6_groute)
 
+cts: place
+	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),clock tree,place,$(FLOW_RESULTS)/4_cts.odb,\
+	  $(FLOW_ORFS) do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call flow_stage,grt,$(FLOW_GRT_INPUTS),global route,cts,$(FLOW_RESULTS)/5_1_grt.odb,\
+	  $(FLOW_ORFS) do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),route,grt,$(FLOW_RESULTS)/5_route.odb,\
+	  $(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),finish,route,$(FINAL_ODB),\
+	  $(FLOW_ORFS) do-finish)
+
+gds: final
+	$(call flow_stage,gds,,finish,final,$(FINAL_GDS),\
+	  $(FLOW_ORFS) do-gds)
+
 # checks
 FLOW_CHECK = $(FLOW_ORFS) run RUN_SCRIPT=$(ETU_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
@@ -95,6 +121,11 @@ flow-check-selftest: place
 	    { echo "flow-check-selftest: no failure $$expected"; exit 1; }; \
 	done
 	@echo "flow-check-selftest: the bad floorplan failed as expected"
+
+# congestion map of the north half, from a global route of the placed design
+flow-congestion: place
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=$(ETU_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  OR_ARGS=-gui ETU_IMAGE=$(FLOW_DIR)/etu_congestion.png
 
 # layout picture
 flow-image: place

@@ -53,13 +53,22 @@ proc place_edge {names side layers from to} {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [track_position $layer [expr {$from + ($index + 0.5) * $pitch}]]
     set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
+    # the pin reaches 0.24 um into the die, across the edge
     switch $side {
-      north {set location [list $along [expr {double([$die yMax]) / $dbu}]]}
-      south {set location [list $along [expr {double([$die yMin]) / $dbu}]]}
-      west {set location [list [expr {double([$die xMin]) / $dbu}] $along]}
+      north {
+        set location [list $along [expr {double([$die yMax]) / $dbu}]]
+        set size [list $width 0.24]
+      }
+      south {
+        set location [list $along [expr {double([$die yMin]) / $dbu}]]
+        set size [list $width 0.24]
+      }
+      west {
+        set location [list [expr {double([$die xMin]) / $dbu}] $along]
+        set size [list 0.24 $width]
+      }
     }
-    place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width 0.24] -force_to_die_boundary
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
   return $pitch
