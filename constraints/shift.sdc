@@ -21,9 +21,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # Shift mode: every clock mux selects its shift clock, and every scan flop,
-# clock gate and SRAM enable sees the qualified shift enable.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# clock gate and SRAM enable sees the qualified shift enable. The project's
+# power runs set ::etu_test_pins_free and leave both pins free, because
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1.
+if {![info exists ::etu_test_pins_free]} {
+  # shift clocks through every clock mux
+  set_case_analysis 1 [get_ports test_mode]
+  # every scan input selected and every clock gate open
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

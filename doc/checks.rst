@@ -77,10 +77,21 @@ that OpenSTA gives the instance (a run with the macros set to zero left the
 drop unchanged). PDNSim's own total in its log therefore leaves out the
 macros' Liberty power, and the report gives the true total.
 
-With ``IR_ACTIVITY`` set to a VCD or SAIF file of the workload run (scope
-``IR_SCOPE``, default ``etu_tb/dut``), the activity is read from it. Pins that
-the file does not cover keep OpenSTA's defaults, and the annotation summary is
-written to ``<mode>.power.rpt``. Without a file the activity is set as follows.
+``ir-func`` reads the activity of the bench's workload run from a VCD
+(``IR_ACTIVITY``, scope ``IR_SCOPE``). ``make power-vcd`` builds the bench
+with the wrapper ``tb/etu_tb_vcd.sv``, which only adds a dump of the design,
+and runs ``+test=workload +seed=1``; the sign-off command never reads the
+wrapper. The dump is of the RTL, so only the names that the flat netlist keeps
+are annotated. On the first clock-tree database these were 1,766 pins, the
+ports among them, and OpenSTA propagated the rest from them. The annotation
+summary is written to ``<mode>.power.rpt``. With ``IR_ACTIVITY`` empty, and in
+shift, the activity is set as follows.
+
+Both modes read their SDC with ``::etu_test_pins_free`` set, so that
+``test_mode`` and ``scan_en`` keep no constant. OpenSTA passes no clock edge
+through a clock gate whose enable or test enable is held at 1, and the clock
+trees behind the gates would otherwise draw no power. ``func`` holds
+``scan_en`` low again afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +197,19 @@ check holds the final layout to the same rule. This check gives the figure
 from the first clock-tree database on, before the final layout exists.
 
 A database without clock-tree buffers (``clkbuf_*``) fails.
+
+Capture-mode timing
+-------------------
+
+``capture-timing`` times the layout in capture mode, with ``test_mode`` high
+and ``scan_en`` low (``constraints/capture.sdc``), in one session per corner.
+The capture gates then take their enables from the capture control's
+registers, a path that neither sign-off mode times (design review R37). The
+verdict is the worst setup and hold slack of the paths that end at
+``u_capture.u_gate_core`` and ``u_capture.u_gate_cfg``. The worst slack of the
+whole design in this mode is reported beside it. Parasitics come from the
+flow's SPEF beside the database when there is one, else from placement, and
+the report names which.
 
 Self-test
 ---------
@@ -366,3 +390,228 @@ each via to them needs at least two cuts, which the via arrays give. About
 5 mV of the remainder lies in M1 to M7 near the west edge, where the clock
 muxes sit. The figures must be taken again on the RTL netlist with a clock
 tree and the workload's activity.
+
+Gate-level simulations
+----------------------
+
+Three targets of ``scripts/gatesim.mk`` simulate a netlist of the flow in
+Icarus Verilog, each with a testbench of its own in ``scripts/gatesim``,
+compiled and run by ``scripts/gatesim/gatesim.py``. The netlist is
+``NETLIST``, by default the first of ``6_final.v``, ``5_route.v``,
+``4_cts.v``, ``3_place.v`` and ``scan_stitched.v`` that the results folder
+holds. ``capture-sim`` also reads the chain file ``GATESIM_CHAINS``, by
+default ``scan_chains.txt`` beside the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - testbench
+     - passes when
+   * - ``capture-sim``
+     - ``capture_tb.sv``
+     - a load, capture and unload through the capture control gives the
+       state of a plain functional capture in every scan flop
+   * - ``bist-sim``
+     - ``bist_tb.sv``
+     - BIST of the ten macros ends with done and no fail, once started from
+       ``BIST_CONTROL`` and once from ``test_bist_start``
+   * - ``four-state``
+     - ``four_state_tb.sv``
+     - no control output is X or Z from the end of the minimum core reset on
+
+As with the checks above, the first line names the netlist with its SHA-1
+and the last is the verdict, ``<target>: PASS`` or ``<target>: FAIL``
+followed by the figures or the first fault. The make target fails on
+``FAIL``, on a non-zero exit and on a log without a verdict. A missing tool,
+netlist, chain file, Liberty cell or macro model, a compile error, a run that
+stops before its end line and a run longer than ``GATESIM_TIMEOUT`` (600 s)
+all fail. The log is kept in ``build/gatesim/<target>.log`` and the runs in
+``build/gatesim/<target>``. No more than ``GATESIM_THREADS`` (3) simulations
+run at once.
+
+Cell models
+~~~~~~~~~~~
+
+The standard cells are modelled from the TT Liberty of their flavour, not
+from the PDK's Verilog that the shift simulation uses. Each combinational
+output is a UDP whose rows are the prime cubes of the ones and of the zeros
+of its Liberty function, so an X on an input that cannot change the output
+leaves the output known. A flop computes its next state only at a rising
+edge of its clock. An edge from 0 to X makes the state X unless the next
+state equals it, while an edge from X to 1 counts as a clean edge. Clock gates
+are latches that follow the enable while the clock is low. Taps and fillers
+are empty modules. The macros take their models from ``tb/models``. The models
+are written once for each set of cells into ``build/gatesim/cells``.
+
+The next state of a flop is computed only at the clock edge, because a
+continuous next-state net changes many times between edges in shift. With
+that and the UDPs a shift cycle of the full netlist takes about 45 ms, against
+190 ms with the first models.
+
+Load, capture and unload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench resets both domains in function mode, with ``clk_core`` at
+1 GHz and ``clk_cfg`` at 500 MHz rising with the odd core edges, and writes
+3 to ``CAPTURE`` over AXI4-Lite and reads it back. With all clocks low it
+raises ``test_mode`` and ``scan_en`` and shifts a random state into the 16
+chains with the shift clocks of the shift simulation, for as many cycles as
+the longest chain has flops. Every scan flop is then read by name and
+compared with the state intended, which finds a broken chain. With the shift
+clocks still low ``scan_en`` falls, and ``clk_core`` and ``clk_cfg`` run for
+17 core cycles with ``test_mode`` high. The testbench counts the rising edges
+at the five clock mux cells (``u_clock_mux_core0.u_cell`` to
+``u_clock_mux_core3.u_cell`` and ``u_clock_mux_cfg.u_cell``) from the end of
+the load until ``scan_en`` has risen again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mux
+     - pulses
+     - first pulse
+   * - core 0 to 3
+     - 3
+     - core edge 9 after ``scan_en`` falls
+   * - configuration
+     - 2, at core edges 9 and 11
+     - core edge 9
+
+A first pulse on edge 8 or earlier fails as a capture before ``scan_en`` has
+been low for eight cycles, and a later one fails too. An X at a mux output
+fails. The state is then unloaded through ``scan_out`` and compared with the
+flops read by name just before.
+
+The expected state comes from a second run of the same netlist. It deposits
+the same state into the scan flops by name, drops ``scan_en``, sets
+``test_mode`` low so that the capture gates are open, and gives the ports
+only the core edges 9 to 11 and the ``clk_cfg`` edges among them. Its scan
+flops are then read by name, and the driver compares the unload of the first
+run with them flop by flop. Both runs start with the same random contents
+and read data in every macro, deposited at time zero into the arrays and
+output registers found in the model sources, so paths from the macros
+capture known values. A capture that changes no flop in the second run
+fails.
+
+BIST
+~~~~
+
+The testbench resets both domains, reads ``STATUS`` and requires
+``drained`` set and ``running`` clear. It then starts BIST by writing 1 to
+``BIST_CONTROL`` in one run and by holding ``test_bist_start`` high for
+eight core cycles in the other. ``link_in_reset`` must rise within 64
+cycles and ``test_bist_done`` within 20,000. Eight cycles after the end,
+``link_in_reset`` and ``test_bist_fail`` must be low and ``BIST_STATUS`` must
+read 0x2 (done, no failing macro).
+
+Four-state
+~~~~~~~~~~
+
+The testbench holds every input at 0 and both resets low from time zero for
+24 core cycles, releases them and runs 64 more, reading ``ID`` halfway. From
+the 17th falling edge of ``clk_core``, the first after the minimum core reset
+of 16 cycles, every control output must be 0 or 1 at every falling edge, and
+``ID`` must read 0x4554_01NN. The control outputs are:
+
+* ``link<K>_in_credit``, ``link<K>_out_valid`` and ``link<K>_out_token``
+* ``link_in_reset``, ``local_in_ready``, ``local_out_valid``,
+  ``local_out_kind`` and ``local_out_lane_valid``
+* ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_bresp``,
+  ``cfg_arready``, ``cfg_rvalid`` and ``cfg_rresp``
+* ``test_bist_done`` and ``test_bist_fail``
+
+The other outputs (the flits, ``local_out_data``, ``local_out_lane_link``,
+``local_out_lane_tag``, ``cfg_rdata`` and ``scan_out``) are data. Their
+unknown bits at the end of the run are counted and not checked.
+
+Self-test
+~~~~~~~~~
+
+``make gatesim-selftest`` makes bad inputs from ``NETLIST`` with
+``tests/cases/gatesim_break.py`` and runs each check on one of them, three
+cases at a time on one thread each. It fails unless every case fails with
+its own message. The stuck macro models are ``tests/cases/gatesim_stuck_*.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected
+   * - ``chain``
+     - the third flop of chain 9 takes its scan input from the first
+     - ``capture-sim`` fails on the load of chain 9
+   * - ``capture``
+     - the capture window reads the last stage of the settling wait as never
+       filled, so it never opens
+     - ``capture-sim`` fails, ``u_clock_mux_core0`` gives no capture pulse
+   * - ``early``
+     - the window reads the third stage of the settling wait in place of the
+       seventh
+     - ``capture-sim`` fails, the first pulse comes before ``scan_en`` has
+       been low for eight cycles
+   * - ``stuck``
+     - a frame buffer model with bit 21 of word 37 stuck at 1 and a schedule
+       bank model with bit 45 of word 200 stuck at 0
+     - ``bist-sim`` fails with all ten macros failing
+   * - ``output``
+     - ``cfg_bvalid`` is driven from a flop without reset
+     - ``four-state`` fails on ``cfg_bvalid``
+   * - ``missing``
+     - a netlist that does not exist
+     - ``capture-sim`` fails
+
+Results
+~~~~~~~
+
+Every run was made on a copy of ``scan_stitched.v`` and ``scan_chains.txt``
+from the flow's placement, kept in ``build/gatesim/netlist`` (netlist SHA-1
+``c0f3f4cd``) because the flow was rerunning. That netlist was synthesized before ``DESIGN_CLOCKS`` was set
+to 12. It holds 16 design clocks (``ID`` reads 0x4554_0110) and 14,603 scan
+flops on 16 chains of 912 and 913. The final netlist has not been simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figures
+     - time
+     - verdict
+   * - ``capture-sim``
+     - 3 pulses at each core mux and 2 at the configuration mux, all from
+       core edge 9. 4,452 of 14,603 flops changed by the capture, none
+       unknown, none different from the reference.
+     - 80 s
+     - PASS
+   * - ``bist-sim``
+     - 3,856 cycles from ``BIST_CONTROL`` and 3,854 from the pin,
+       ``BIST_STATUS`` 0x2
+     - 20 s
+     - PASS
+   * - ``four-state``
+     - all 38 control outputs unknown in the first cycle and known at all 85
+       falling edges checked. 11 of 828 data bits unknown at the end.
+     - 8 s
+     - PASS
+   * - ``gatesim-selftest``
+     - every case failed with its message. Without capture pulses 4,452
+       flops differed from the reference.
+     - 126 s
+     - PASS
+
+Not covered
+~~~~~~~~~~~
+
+The simulations are zero-delay. ``capture-sim`` shows the order of events
+and the pulse count, not that ``scan_en`` settles at every pin within eight
+cycles, nor setup and hold in capture, which are left to the capture-mode
+timing run. Both of its runs use the netlist's own logic, so an error of
+synthesis that both see is not found. One random pattern, one value of
+``CAPTURE`` and one phase of ``clk_cfg`` are run, and the flops of
+``u_capture`` are not read. ``bist-sim`` does not try a refused start or a
+start after traffic, which the RTL bench ``bist`` covers. The stuck models
+fail all eight frame buffers together, so a fault in one instance alone is
+not tried. ``four-state`` covers the idle state after a reset of both domains
+only, and a UDP decides X for one cell at a time, so an X that reconverges
+across cells can still come out X.

@@ -18,14 +18,19 @@ CLOCK_DB ?= $(call latest_result,6_final.odb 5_route.odb 4_cts.odb)
 IR_LIMIT ?= 3
 IR_SCALE ?= 1.25
 IR_PAD ?= 16
-IR_ACTIVITY ?=
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_VCD := $(POWER_DIR)/workload.vcd
+IR_ACTIVITY ?= $(POWER_VCD)
 IR_SHIFT_ACTIVITY ?=
-IR_SCOPE ?= etu_tb/dut
+IR_SCOPE ?= etu_tb_vcd/bench/dut
 SLVT_LIMIT ?= 35
 HOLD_LIMIT ?= 8
 CLOCK_SDC ?= $(ETU_ROOT)/constraints/func.sdc
 CLOCK_ROOTS ?= u_clock_mux_core0 u_clock_mux_core1 u_clock_mux_core2 u_clock_mux_core3 u_clock_mux_cfg
 CLOCK_PORTS ?= link* local_* cfg_*
+CAPTURE_DB ?= $(call latest_result,6_final.odb 5_route.odb 4_cts.odb)
+CAPTURE_SDC ?= $(ETU_ROOT)/constraints/capture.sdc
+CAPTURE_GATES ?= u_capture.u_gate_core u_capture.u_gate_cfg
 CLOCK_ROOT_LIMIT ?= 20
 CLOCK_PORT_LIMIT ?= 30
 
@@ -44,11 +49,29 @@ define run_check
 	exit $$status
 endef
 
-.PHONY: checks ir-func ir-shift slvt-share hold-buffers clock-balance checks-selftest
+.PHONY: checks power-vcd ir-func ir-shift slvt-share hold-buffers clock-balance capture-timing checks-selftest
 
-checks: ir-func ir-shift slvt-share hold-buffers clock-balance
+checks: ir-func ir-shift slvt-share hold-buffers clock-balance capture-timing
 
-ir-func:
+# workload activity
+# The bench run that measures the workload's throughput also gives the
+# activity for power, dumped by a wrapper that sign-off never reads.
+POWER_SOURCES := $(ETU_ROOT)/tb/etu_tb_vcd.sv $(ETU_ROOT)/tb/etu_tb.sv $(wildcard $(ETU_ROOT)/tb/models/*.v) \
+	$(wildcard $(ETU_ROOT)/tb/cells/*.v) $(wildcard $(ETU_ROOT)/rtl/*.v)
+
+$(POWER_VCD): $(POWER_SOURCES) $(wildcard $(ETU_ROOT)/tests/cases/*.hex)
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT --top-module etu_tb_vcd \
+	  -Mdir $(POWER_DIR)/obj -o etu_tb_vcd -j $(CHECKS_THREADS) $(POWER_SOURCES) > $(POWER_DIR)/build.log 2>&1 || \
+	  { tail -20 $(POWER_DIR)/build.log; exit 1; }
+	cd $(ETU_ROOT) && $(POWER_DIR)/obj/etu_tb_vcd +test=workload +seed=1 +period_ns=1.0 +vcd=$(POWER_VCD).part \
+	  > $(POWER_DIR)/run.log 2>&1
+	grep -qx 'BENCH PASS' $(POWER_DIR)/run.log || { tail -5 $(POWER_DIR)/run.log; echo "power: workload run failed"; exit 1; }
+	mv $(POWER_VCD).part $(POWER_VCD)
+
+power-vcd: $(POWER_VCD)
+
+ir-func: $(if $(filter $(POWER_VCD),$(IR_ACTIVITY)),$(POWER_VCD))
 	$(call run_check,ir-func,ir_drop.tcl,ETU_IR_MODE=func ETU_CHECK_DB=$(IR_DB) ETU_IR_LIMIT_PCT=$(IR_LIMIT) \
 	  ETU_IR_SCALE=$(IR_SCALE) ETU_IR_PAD=$(IR_PAD) ETU_IR_ACTIVITY=$(IR_ACTIVITY) ETU_IR_SCOPE=$(IR_SCOPE))
 
@@ -66,6 +89,10 @@ clock-balance:
 	$(call run_check,clock-balance,clock_balance.tcl,ETU_CHECK_DB=$(CLOCK_DB) ETU_CLOCK_SDC=$(CLOCK_SDC) \
 	  ETU_CLOCK_ROOTS="$(CLOCK_ROOTS)" ETU_CLOCK_PORTS="$(CLOCK_PORTS)" ETU_CLOCK_ROOT_LIMIT_PS=$(CLOCK_ROOT_LIMIT) \
 	  ETU_CLOCK_PORT_LIMIT_PS=$(CLOCK_PORT_LIMIT) ETU_OPENROAD=$(OPENROAD) ETU_THREADS=$(CHECKS_THREADS))
+
+capture-timing:
+	$(call run_check,capture-timing,capture_timing.tcl,ETU_CHECK_DB=$(CAPTURE_DB) ETU_CAPTURE_SDC=$(CAPTURE_SDC) \
+	  ETU_CAPTURE_GATES="$(CAPTURE_GATES)" ETU_OPENROAD=$(OPENROAD) ETU_THREADS=$(CHECKS_THREADS))
 
 # small clock-tree case
 # The ETU's own flow stops at placement for now, so the tree checks are
@@ -124,4 +151,7 @@ checks-selftest: $(TINY_RESULTS)/4_cts.odb
 	  CLOCK_SDC=$(CHECKS_CASES)/clock_tiny.sdc)
 	$(call expect_failure,clock-placed,no clock tree,clock-balance CLOCK_DB=$(TINY_RESULTS)/3_place.odb \
 	  CLOCK_SDC=$(CHECKS_CASES)/clock_tiny.sdc)
+	$(call expect_failure,capture-missing,cannot read database,capture-timing CAPTURE_DB=$(SELFTEST_DIR)/missing.odb)
+	$(call expect_failure,capture-tight,capture-timing: FAIL -[0-9],capture-timing CAPTURE_DB=$(CAPTURE_DB) \
+	  CAPTURE_SDC=$(CHECKS_CASES)/capture_tight.sdc)
 	@echo "checks-selftest: every case gave its expected verdict"

@@ -122,6 +122,7 @@ if {$tree_cells == 0} {
 # with test_mode held low the capture gates would stop every clock. As in the
 # flow, test_mode and scan_en are left free. The mode defines only the
 # functional clocks, so the muxes still pass nothing else.
+set ::etu_test_pins_free 1
 read_sdc $sdc
 foreach port {test_mode scan_en} {
   catch {unset_case_analysis [get_ports $port]}

@@ -135,7 +135,15 @@ foreach net {VDD VSS} {
 }
 
 # constraints and parasitics
+# OpenSTA passes no clock edge through a clock gate whose enable or test
+# enable is held at 1, which would leave every clock tree behind the gates
+# without power. The mode's own case analysis on test_mode and scan_en is
+# left out; func holds scan_en low again once the port budgets are set.
+set ::etu_test_pins_free 1
 read_sdc $::env(ETU_ROOT)/constraints/$mode.sdc
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
