@@ -80,14 +80,17 @@ marked "planned" name a run that does not exist yet.
      - medium
      - Capture control gates the functional clocks ahead of the muxes and
        passes exactly the programmed pulses once ``scan_en`` has settled.
-     - planned: gate-level load, capture and unload simulation; capture-mode
-       timing run
+     - ``make capture-sim`` on the routed netlist (3 pulses, every flop
+       matches the reference, first pulse checked against the settling of
+       ``scan_en``); ``make capture-timing`` (+98.8 ps at SS)
    * - R10
      - The trunk band cannot carry all eight lanes.
      - high
      - The input lanes run above the buffer band on M6 and M7, and the trunk
        carries only the output lanes.
-     - global route of the placed design (``make groute``)
+     - global route of the placed design, congestion map of the north half
+       in ``runs/etu_congestion_north.png`` (``make flow-congestion``);
+       overflow 0 in run ``route-c188119``
    * - R11
      - A single strap per bump column shorts the rails of a checkerboard
        array.
@@ -183,15 +186,17 @@ marked "planned" name a run that does not exist yet.
      - A start needs the run stopped and the links drained, BIST holds the
        units in reset and ends with a core reset, gates open for BIST, and
        the shift hold is the last gate.
-     - bench ``bist``; planned: gate-level BIST simulation from AXI4-Lite and
-       the pins
+     - bench ``bist``; ``make bist-sim`` on the routed netlist, started from
+       AXI4-Lite and from the pins, all ten macros pass
    * - R27
      - Capture in the configuration domain depends on the divider's phase,
        and nothing budgets the pin offset.
      - medium
      - The integration notes require a known phase in test and bound the
        offset, which the SDC carries as inter-clock uncertainty.
-     - integration notes; func SDC; planned: hold report between the clocks
+     - integration notes; func SDC; sign-off timing of the routed layout:
+       hold between the clocks misses by 6.0 ps at FF on three paths from
+       ``u_config`` to ``u_axi`` (open)
    * - R28
      - One shift phase holds 44% of the instances, and the bands do not fit.
      - medium
@@ -202,12 +207,15 @@ marked "planned" name a run that does not exist yet.
      - high
      - Macro clocks gated, M8 straps every 10 um per net, grid sized at
        placement.
-     - planned: IR analysis at placement, sign-off ``ir``
+     - ``make ir-func`` 1.40% and ``make ir-shift`` 1.26% at 1.25 times on
+       the routed layout; sign-off ``ir`` passes (estimates, typical-only
+       macro views)
    * - R30
      - Hold buffers and SLVT share rest on methods the plan did not state.
      - medium
      - SRAM clock offset built after the tree; synthesis maps to LVT only.
-     - planned: hold-buffer and SLVT scripts on the routed database
+     - ``make hold-buffers`` 6.93% of cell area and ``make slvt-share`` 0%
+       on the routed layout
    * - R31
      - ``cycles_per_record`` over a whole run reads the step rate, and eight
        stages were counted as eight cycles.
@@ -232,7 +240,7 @@ marked "planned" name a run that does not exist yet.
      - The capture control has its own clock mux (``clk_core`` ahead of the
        gates, ``scan_clk3`` in shift) and its flops are left out of the
        chains; its state returns to idle while ``scan_en`` is high.
-     - planned: gate-level load, capture and unload simulation
+     - ``make capture-sim`` on the routed netlist
    * - R34
      - A link enabled at ``T`` loses a faster partner's token ``T`` that
        arrives before the enable takes effect.
@@ -258,4 +266,5 @@ marked "planned" name a run that does not exist yet.
      - medium
      - A capture-mode timing run of the project's own, with ``test_mode`` high,
        ``scan_en`` low and both functional clocks.
-     - planned: capture-mode timing run at SS and FF
+     - ``make capture-timing`` on the routed layout, SS and FF: worst enable
+       slack +98.8 ps

@@ -216,15 +216,14 @@ two rows of five bumps fall over the block, five of each net.
      - mesh
    * - M8
      - horizontal
-     - 1.6 um
-     - VDD and VSS alternating every 5 um, each bump row between a VDD strap
-       2.5 um south and a VSS strap 2.5 um north of its centre
+     - 2.0 um
+     - VDD and VSS alternating, 1.0 um apart, a strap every 3 um
      - joins M9 to the mesh
    * - M9
      - vertical
-     - 1.6 um
-     - per bump column a VDD strap 4 um west and a VSS strap 4 um east of
-       its centre
+     - 2.0 um
+     - VDD and VSS alternating, 1.0 um apart, a strap every 3 um, offset so
+       that every bump lands on straps of its own net
      - bump straps
    * - M5 over SRAMs
      - vertical
@@ -232,15 +231,19 @@ two rows of five bumps fall over the block, five of each net.
      - pair every 2.16 um over each macro
      - macro straps over the M4 supply pins
 
-Every bump lands on an M9 strap of its own net, and M9 reaches the mesh only
-through the M8 straps that cross it. The vias from M6 to M7 and from M7 to M8
+M8 and M9 carry no signals, so both are filled with straps. Every 16 um bump
+pad covers M9 straps of its own net, and each rail spreads from its bumps over
+the whole block through the M8 straps that cross them. A first grid with one
+strap pair for each bump column gave 2.7% of drop at placement, against 2.4%
+at 1.0 times. The vias from M6 to M7 and from M7 to M8
 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, wider than the
 tool's own, because the tool's via arrays break the cut spacing of the DRC
 deck above M6. Signals use M2 to M7 and supplies reach M9, as the
 specification's routing limits require.
 
-The grid is not yet sized by IR analysis. That needs M8 and M9 resistances
-(the platform gives them none) and the macro powers of the specification.
+The grid was sized by the project's IR check (``make ir-func``) on the placed
+design, with M8 and M9 given the extraction rules' resistances (the platform
+gives them none) and the macro powers of the specification.
 
 Checks
 ------
@@ -298,94 +301,34 @@ that ``tests/cases/bad_floorplan.expect`` lists.
 Results
 -------
 
-The project's RTL had no complete top level when these runs were made
-(``rtl/etu.v`` instantiated five units whose files did not exist yet), so the
-flow ran on a stand-in netlist. It has every port of the interface manual, the
-ten macros under their final instance names, the clock muxes, capture gates
-and synchronizers, and 11,684 flops, and it is not kept in the repository.
-Every figure below comes from that run. Runs are named by the content hashes
-that ``flow/flow.mk`` keeps for each stage (``build/flow/stamps``): synthesis
-``fe05bfce``, floorplan ``002b72b5``, placement ``819b272a`` and global
-route ``b7dec9fa``. The figures will be replaced at the first synthesis of the
-RTL, and the outline with them.
+The figures below come from run ``route-c188119``: the RTL of commit 983d1b1
+at 12 design clocks through the committed flow to GDS. The outline follows
+from the synthesized cell area at 52% utilization and 2.5 to 1.
 
-.. list-table:: Outline and floorplan
+.. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run
-   * - standard cells for the outline, with 851.2 um2 of scan growth
-     - 8,311.7 um2
-     - floorplan ``002b72b5``
-   * - taps and endcaps, estimated and inserted
-     - 146.6 um2 (5,028 cells) and 123.3 um2 (4,227 cells)
-     - floorplan ``002b72b5``
+   * - cells after synthesis
+     - 52,728
    * - core
-     - 241.920 x 96.120 um (23,253.4 um2)
-     - floorplan ``002b72b5``
-   * - die
-     - 244.080 x 98.280 um
-     - floorplan ``002b72b5``
+     - 245.376 x 98.280 um (24,115.6 um2)
    * - utilization at the floorplan, after scan insertion and taps
-     - 51.98%
-     - floorplan ``002b72b5``, ``make flow-check``
-   * - north pin pitch
-     - 0.150 um (6.7 pins per um)
-     - floorplan ``002b72b5``
-   * - link column width
-     - 20.05 to 20.11 um
-     - floorplan ``002b72b5``
-   * - bands (core y)
-     - port 85.20 to 97.20, buffer 48.20 to 85.20, trunk 34.20 to 48.20,
-       south 1.08 to 34.20 um
-     - floorplan ``002b72b5``
-   * - bank channel
-     - 217.20 to 223.23 um, 6.03 um wide
-     - floorplan ``002b72b5``
-
-.. list-table:: Placement and global route
-   :header-rows: 1
-
-   * - figure
-     - value
-     - run
-   * - placed instances
-     - 52,797
-     - placement ``819b272a``
-   * - cell and macro area over the core after placement
-     - 11,824.9 um2, 50.9%
-     - placement ``819b272a``
-   * - flops by phase group (0, 1, 2, 3, capture)
-     - 2,944, 3,206, 3,209, 2,317, 8
-     - placement ``819b272a``
+     - 52.06%
    * - scan chains
-     - 16, of 729 to 730 flops
-     - placement ``819b272a``
-   * - worst setup slack, placement parasitics, ideal clocks
-     - +308.0 ps, TNS 0
-     - placement ``819b272a``
-   * - setup WNS at the slow corner, global-route parasitics
-     - ``clk_core`` +259.4 ps, ``clk_cfg`` +471.0 ps, TNS 0
-     - global route ``b7dec9fa``
-   * - hold WNS at the fast corner, before any hold repair
-     - ``clk_core`` -11.7 ps, ``clk_cfg`` -4.0 ps, TNS -735.0 ps
-     - global route ``b7dec9fa``
-   * - global-route overflow
-     - 0 on every layer
-     - global route ``b7dec9fa``
+     - 16, of 842 and 843 flops (13,502 scan flops with the capture control's
+       flops left out)
+   * - instances after routing, without fill
+     - 68,674 (64,302 logic, 4,362 taps and endcaps, 10 macros)
+   * - standard-cell area after routing
+     - 10,106.9 um2, of which 700.3 um2 hold buffers (7,134 cells)
    * - global-route usage
-     - M2 34.6%, M3 30.6%, M4 22.3%, M5 5.0%, M6 17.3%, M7 0.4%
-     - global route ``b7dec9fa``
-   * - global-route wire length
-     - 437,323 um
-     - global route ``b7dec9fa``
+     - M2 43.4%, M3 36.8%, M4 37.3%, M5 11.1%, M6 36.8%, M7 1.1%, overflow 0
+   * - detailed route
+     - 0 violations after the fourth iteration
 
-The global route used the platform's 25% reduction of every layer from M2 to
-M7. The stand-in's logic does not follow the real data flow (its local output
-lanes, for example, have no halfway register), so the low usage of the trunk
-layers says nothing yet about the trunk band.
-
-Not run yet: the flow on the RTL, clock tree synthesis, hold repair, detailed
-routing and IR analysis of the grid. The grid's IR drop and the congestion of
-the north half are to be measured on the RTL's placement.
+The congestion map of the north half (``runs/etu_congestion_north.png``,
+``make flow-congestion``) shows the link columns between the frame buffers
+at 60 to 80% of their tracks and no overflow. Over the SRAMs the map reads
+high because the macros block the lower layers.

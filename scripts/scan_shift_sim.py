@@ -72,6 +72,9 @@ def read_netlist(path, chains):
 # The kit's models drive their functions from the delayed copies that
 # $setuphold makes of the pins, which Icarus 12 leaves undriven. The copies
 # written here drop the specify blocks and assign those nets from the pins.
+# A flop's output also gets 20 ps of delay. Without it a flop whose clock
+# passes fewer buffers, each a zero-delay step, changes its output before a
+# later-clocked neighbour has sampled it, and the chain loses a bit.
 def cell_models(text, vt):
     text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", text, flags=re.S | re.M)
 
@@ -80,6 +83,8 @@ def cell_models(text, vt):
         pins = {port.strip() for port in ports.split(",")}
         delayed = sorted(set(re.findall(r"\bdelayed_(\w+)", body)) & pins)
         assigns = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in delayed)
+        if "altos_dff " in body:
+            body = re.sub(r"\bbuf \((QN?), ", r"buf #0.02 (\1, ", body)
         return f"module {name[:-len(KIT_VT)]}{vt} ({ports});{body}{assigns}endmodule"
 
     return re.sub(r"module\s+(\w+_ASAP7_75t_" + KIT_VT + r")\s*\(([^)]*)\);(.*?)endmodule", module, text, flags=re.S)

@@ -11,40 +11,57 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Placed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner](runs/etu_place.png)
+![Routed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit and fill in grey](runs/etu_route.png)
 
-**The design is not signed off.** It is placed at full size; clock tree,
-routing, GDS and the whole sign-off run are still to come. Every open item
-stands in `signoff/pending` with its figure.
+**The design is not signed off.** It is routed at full size with GDS, and the
+whole sign-off command and every check of the project's own have run on it
+(run `route-c188119`, runs/route_first.rst). The misses are listed below and
+in `signoff/pending` with their figures.
 
 ## Targets and results
 
-The layout figures come from run `place-n12` (runs/runs.rst) on the RTL of
-commit a409a82 (`DESIGN_CLOCKS` = 12). The bench figures come from
-`make function` on the commit that fixed the wrong-step token, which changed
-the links and barrier by a few gates after that placement; they were the same
-on a409a82.
+The layout figures come from run `route-c188119`: the RTL of commit 983d1b1
+through the flow of commit c188119, which later commits leave unchanged. The
+sign-off figures come from `signoff run signoff/etu.toml` on that layout
+(out folder `build/signoff/etu`). The bench, coverage and mutant figures come
+from `make function` on commit bbec70e, whose RTL is the routed one.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV | slack 0 or more | +10.8 ps at placement, ideal clocks | place-n12 | open: no clock tree or sign-off yet |
-| hold at SS and FF, func and shift | slack 0 or more | -15.8 ps at FF before hold repair | place-n12 | open |
-| utilization at the floorplan | 52% | 52.00% | place-n12, `make flow-check` | met |
-| SLVT cells | at most 35% | 0% (LVT only so far) | place-n12, `make slvt-share` | met at placement |
-| hold buffers | under 8% of cell area | not measured (no clock tree) | | open |
-| scan chain lengths | within 5% | 16 chains of 843 and 844 flops (0.1%) | place-n12, `make flow-check` | met |
-| static IR drop, func | 3% at 1.25 times | 1.52% (default activity) | place-n12, `make ir-func` | met at placement, estimate |
-| static IR drop, shift | 3% at 1.25 times | 1.30% | place-n12, `make ir-shift` | met at placement, estimate |
+| setup at SS, func, 5% OCV | slack 0 or more | SETUP_FUNC | sign-off timing | missed: `local_out_ready` into clock-gate enables and `lanes_clear` |
+| hold at FF, func | slack 0 or more | -6.0 ps, three `u_config` to `u_axi` paths | sign-off timing | missed |
+| setup and hold, shift | slack 0 or more | SHIFT_FIGURES | sign-off timing | SHIFT_STATUS |
+| DRC | no class beyond a stock block's | passes (55 of 275 windows) | sign-off drc | met |
+| LVS | connectivity | passes (no device extraction in the kit) | sign-off lvs | met |
+| static IR drop, sign-off | 2.4% at 1.0 times | passes, ideal supplies on the M9 pins | sign-off ir | met, estimate |
+| static IR drop, func | 3% at 1.25 times | 1.40% (VSS), workload activity on the ports | `make ir-func` | met, estimate |
+| static IR drop, shift | 3% at 1.25 times | 1.26% | `make ir-shift` | met, estimate |
+| utilization at the floorplan | 52% | 52.06% | `make flow-check` | met |
+| SLVT cells | at most 35% | 0% | `make slvt-share` | met |
+| hold buffers | under 8% of cell area | 6.93% (7,134 cells, 700.3 of 10,106.9 um2) | `make hold-buffers` | met |
+| scan chains | within 5% | 16 chains of 842 and 843 flops | flow-check | met |
+| scan shift, final netlist | every chain | 16 chains, 13,486 bits | `make scan-sim` | met |
+| load, capture, unload | matches the reference | 13,486 flops, 3,275 changed, 0 differ | `make capture-sim` | met |
+| BIST, final netlist | pass from AXI4-Lite and pins | both pass, `BIST_STATUS` 00000002 | `make bist-sim` | met |
+| four-state after reset | no unknown control output | 38 control outputs known | `make four-state` | met |
+| capture-mode timing | gate enables met | +98.8 ps (setup at SS) | `make capture-timing` | met |
+| phase trees and clk_cfg | within 20 ps | 19.9 ps | `make clock-balance` | met |
+| port registers | within 30 ps of the mean | 52.8 ps at SS | `make clock-balance` | missed |
+| global route overflow | 0 | 0 | route-c188119 | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
 | schedule rate | one record per 4 cycles | 4.000 | bench `workload` | met |
-| local input | 256 bits a cycle | 256.0 | bench `workload` | met |
-| local output | 256 bits a cycle | 255.0 | bench `workload` | missed |
-| local turnaround | reported | 17.2 cycles | bench `workload` | |
-| bench runs | all pass | 8 of 9 (`errors` fails) | `make function` | open |
-| placed instances | about 49,000 | 59,352 | place-n12 | over by 21%, see runs/place_first.rst |
+| local input and output | 256 bits a cycle | 256.0 and 256.0 | bench `workload` | met |
+| local turnaround | reported | 15.5 cycles | bench `workload` | |
+| bench runs | all pass | 10 of 10 | `make function` | met |
+| coverage | 90% of lines and branches | 100% and 100% | `make function` | met |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` | met |
+| placed instances | about 49,000 | 68,674 without fill (64,302 logic, 4,362 taps, 10 macros) | route-c188119 | over by 40%, see runs/place_first.rst |
 
-The IR figures rest on the macro power estimates of the specification
-(3 mW and 4 mW) and on typical-only macro views, so they are estimates.
+Every power and IR figure rests on the macro power estimates of the
+specification and on typical-only macro views, so it is an estimate. The
+enable fix of commit 3856d49 took setup after the clock trees from -54.8 ps
+to -8.4 ps (run `cts-3856d49`), but it is held back by the next commit until a
+layout is built from it, so the routed layout and HEAD's RTL agree.
 
 ## Tools
 
@@ -57,17 +74,23 @@ KLayout and, outside CI, rumur from Debian's packages for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test: sign-off of lock, design and bench; synthesis, floorplan and placement; the early sign-off run on the placed database; `flow-check` and its self-test |
-| `make function` | `signoff run signoff/etu.toml --only lock,design,bench` |
-| `make bench` | the testbench on Verilator without the sign-off command |
-| `make place`, `make groute` | the flow through detailed placement or global route, under `build/flow/` |
+| `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement; the early sign-off run on the placed database; `flow-check` and its self-test |
+| `make function` | `signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants` |
+| `make bench`, `make bench-selftest` | the testbench on Verilator without the sign-off command, and its planted faults |
+| `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow to each stage, under `build/flow/` |
+| `make signoff` | the flow to GDS, the whole sign-off command and every check below, with a summary in `build/signoff/summary.txt` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
-| `make ir-func`, `make ir-shift`, `make slvt-share`, `make hold-buffers`, `make clock-balance` | the project's own target checks |
-| `make scan-sim` | shift simulation through all sixteen chains of a stitched netlist |
+| `make ir-func`, `make ir-shift`, `make slvt-share`, `make hold-buffers`, `make clock-balance`, `make capture-timing` | the project's own target checks on the newest database |
+| `make scan-sim`, `make capture-sim`, `make bist-sim`, `make four-state` | simulations of the final netlist |
+| `make views`, `make views-check` | GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC and pin order file (doc/handoff.rst) |
+| `make flow-congestion` | the congestion map of the north half after a global route of the placed design |
 | `make model` | the Murphi message and pipeline models (outside CI) |
 
-`build/` may be a link to a folder elsewhere. Each flow stage is redone when
-the content of its inputs changes.
+Each check has a self-test that must see it fail on a bad input
+(`checks-selftest`, `scan-sim-selftest`, `gatesim-selftest`,
+`views-selftest`, `flow-check-selftest`). `build/` may be a link to a folder
+elsewhere. Each flow stage is redone when the content of its inputs changes.
+Detailed routing alone took 1 h 53 min and 27 GB on 8 threads.
 
 ## Documents
 
@@ -83,15 +106,17 @@ the content of its inputs changes.
 
 ## Status
 
-Closed: specification and interface manual; message and pipeline models;
-the full RTL at 12 design clocks; the testbench with eight passing runs;
-constraints by mode; synthesis, floorplan, pin order, power grid, scan
-insertion and placement at full size with the floorplan and scan checks.
+Closed: specification, interface manual and integration notes; message and
+pipeline models; the full RTL at 12 design clocks; the testbench with ten
+passing runs, 100% line and branch coverage and the mutant bars; constraints
+by mode; the flow from synthesis to GDS with scan insertion, clock trees,
+routing and fill; the whole sign-off run on the routed layout; the project's
+checks and simulations on the final layout and netlist; the hand-off views.
 
-Open: the `errors` bench run, which shows that a link that is never active
-keeps a partner's early frames hidden, and the local output rate (255.0
-bits a cycle, an edge beat inside a step's frame stream);
-coverage and mutants, which join CI once the bench passes; global route at
-12 clocks (GRT-0228); clock trees, hold repair, routing, GDS and the whole
-sign-off; the hand-off views; the capture-mode timing run and the capture
-and BIST simulations of the final netlist. RTL is not frozen.
+Open: setup in func at SS (`local_out_ready` into clock-gate enables, fixed
+in commit 3856d49 but not yet routed); hold at FF on three configuration
+paths (-6.0 ps); the port registers' spread against the mean clock arrival
+(52.8 ps); the clock slew at the SRAM clock gates' outputs and the scan
+enable's gate pins; the instance count over the plan. Each stands in
+`signoff/pending`. RTL is not frozen, because the enable fix still has to go
+through layout.
