@@ -131,12 +131,40 @@ set_case_analysis 0 [get_pins {u_capture.u_gate_core.u_cell/ENA u_capture.u_gate
 # default edges, which leave at least 1.25 ns of hold margin, because the SDFH
 # Liberty checks D in shift too. It is written only for a pair of phases that
 # the chains actually join, so that it never stands unmatched.
-set scan_inputs [get_pins -quiet -hierarchical */SI]
-if {[llength $scan_inputs]} {
-  foreach {launch capture} {0 1 0 2 0 3 1 2 1 3 2 3} {
-    set crossing [list -from [get_clocks scan_clk$launch] -through $scan_inputs -to [get_clocks scan_clk$capture]]
-    if {[llength [find_timing_paths {*}$crossing -group_path_count 1]]} {
-      set_multicycle_path -setup 2 {*}$crossing
+# The pairs are found by walking back from each SI pin through buffers to the
+# register that drives it, because a path search through 13,000 SI pins for
+# each pair of clocks took longer than the whole timing run.
+proc scan_source_clock {pin} {
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      return ""
     }
+    set cell [get_cells -of_objects $drivers]
+    set name [get_full_name $cell]
+    if {[dict exists $::shift_clock_of $name]} {
+      return [dict get $::shift_clock_of $name]
+    }
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin $inputs
   }
+}
+
+set crossings {}
+foreach pin [get_pins -quiet -hierarchical */SI] {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $shift_clock_of $register]} continue
+  set capture [dict get $shift_clock_of $register]
+  set launch [scan_source_clock $pin]
+  if {$launch ne "" && [string index $launch end] < [string index $capture end]} {
+    dict lappend crossings [list $launch $capture] $pin
+  }
+}
+dict for {pair pins} $crossings {
+  lassign $pair launch capture
+  set_multicycle_path -setup 2 -from [get_clocks $launch] -through $pins -to [get_clocks $capture]
 }

@@ -3,9 +3,9 @@ Runs
 
 Each row is one flow run of the full-size design. Setup and hold are the
 flow's own figures at the slow and fast corners with 5% derates and the
-specified uncertainty, before the clock tree (ideal clocks). Overflow is the
-global-route total. No run has reached detailed routing, so there is no DRC
-count yet.
+specified uncertainty: before the clock tree with ideal clocks, at the clock
+tree with placement parasitics, and for a routed run sign-off's own figures
+with extracted parasitics. Overflow is the global-route total.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +51,43 @@ count yet.
      - not routed
      - not read
      - 59,774
+   * - ``cts-trial``
+     - 12
+     - clock trees, three attempts on the RTL of cf531ce
+     - -27.7
+     - -42.7
+     - +1.7
+     - not routed
+     - not routed
+     - 10,233.0
+     - not read
+   * - ``route-c188119``
+     - 12
+     - GDS and the whole sign-off
+     - SETUP_ROW
+     - TNS_ROW
+     - -6.0
+     - 0
+     - 0 (router); sign-off drc passes
+     - 10,106.9
+     - 68,674
+   * - ``cts-3856d49``
+     - 12
+     - clock trees, with the enable fix
+     - -8.4
+     - -19.0
+     - -16.5
+     - not routed
+     - not routed
+     - not read
+     - not read
 
 Records
 -------
 
 * ``place-n16`` and ``place-n12``: the first syntheses of the whole RTL and
   the choice of ``DESIGN_CLOCKS`` (``runs/place_first.rst``).
+* ``cts-trial``: the settings of the clock-tree stage (``runs/cts_first.rst``).
+* ``route-c188119`` and ``cts-3856d49``: the first routed layout and its
+  sign-off, and the enable fix that its setup misses asked for
+  (``runs/route_first.rst``).

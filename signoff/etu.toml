@@ -2,6 +2,11 @@ include = "signoff/etu.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_cfg comes from a divider of clk_core's source with a fixed phase, and
+# its pin rises within 20 ps of clk_core's (integration notes, Clocks), so
+# transfers between them are timed as synchronous rather than synchronized.
+related_clocks = [["clk_cfg", "clk_core"]]
+
 [files]
 synth = "build/flow/results/asap7/etu/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/etu/base/6_final.odb"
