@@ -109,7 +109,9 @@ marked "planned" name a run that does not exist yet.
      - medium
      - True-capture multicycles only into SI pins; functional D paths keep the
        default edges in shift.
-     - shift SDC; planned: shift hold report and hold-buffer area script
+     - shift SDC; sign-off timing in shift on the routed layout (scan
+       inputs met, hold at the configuration inputs missed by 128.2 ps, open);
+       ``make hold-buffers`` 6.93%
    * - R14
      - A clock gate whose enable ignores reset keeps a counter from resetting.
      - high

@@ -453,6 +453,20 @@ Budgets
      - bench figures ``local_in_bits_per_cycle``,
        ``local_out_bits_per_cycle``
 
+RTL freeze
+----------
+
+The RTL is frozen at the design that run ``route-c188119`` routed (commit
+983d1b1 for ``rtl/``, unchanged at the commit that records this freeze).
+Its measured outline is a core of 245.376 x 98.280 um in a die of
+247.536 x 100.440 um (24,863 um2), with the ten SRAMs placed as the
+floorplan document shows. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is named in the README. The first
+such change is waiting for its layout run: commit 3856d49 takes
+``local_out_ready`` off every clock-gate enable, for the setup misses of
+sign-off's slack report (-50.7 ps at SS), and is held back by the commit after
+it.
+
 .. include:: units_merge.rst
 
 .. include:: units_step.rst

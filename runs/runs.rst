@@ -64,8 +64,8 @@ with extracted parasitics. Overflow is the global-route total.
    * - ``route-c188119``
      - 12
      - GDS and the whole sign-off
-     - SETUP_ROW
-     - TNS_ROW
+     - -50.7
+     - -1,493
      - -6.0
      - 0
      - 0 (router); sign-off drc passes

@@ -28,9 +28,9 @@ from `make function` on commit bbec70e, whose RTL is the routed one.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | SETUP_FUNC | sign-off timing | missed: `local_out_ready` into clock-gate enables and `lanes_clear` |
+| setup at SS, func, 5% OCV | slack 0 or more | -50.7 ps, 76 of 28,022 endpoints, TNS -1,493 ps | sign-off timing | missed: `local_out_ready` into clock-gate enables and `lanes_clear` |
 | hold at FF, func | slack 0 or more | -6.0 ps, three `u_config` to `u_axi` paths | sign-off timing | missed |
-| setup and hold, shift | slack 0 or more | SHIFT_FIGURES | sign-off timing | SHIFT_STATUS |
+| setup and hold, shift | slack 0 or more | setup met; hold -128.2 ps at SS and -80.5 ps at FF on the cfg inputs | sign-off timing | missed: the clk_cfg tree is late in shift |
 | DRC | no class beyond a stock block's | passes (55 of 275 windows) | sign-off drc | met |
 | LVS | connectivity | passes (no device extraction in the kit) | sign-off lvs | met |
 | static IR drop, sign-off | 2.4% at 1.0 times | passes, ideal supplies on the M9 pins | sign-off ir | met, estimate |
@@ -45,8 +45,10 @@ from `make function` on commit bbec70e, whose RTL is the routed one.
 | BIST, final netlist | pass from AXI4-Lite and pins | both pass, `BIST_STATUS` 00000002 | `make bist-sim` | met |
 | four-state after reset | no unknown control output | 38 control outputs known | `make four-state` | met |
 | capture-mode timing | gate enables met | +98.8 ps (setup at SS) | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps | 19.9 ps | `make clock-balance` | met |
-| port registers | within 30 ps of the mean | 52.8 ps at SS | `make clock-balance` | missed |
+| phase trees and clk_cfg | within 20 ps | 19.9 ps in func | `make clock-balance` | met in func, missed in shift (see above) |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 52.8 ps at SS; sign-off 62.3 ps, 268 of 1,797 over | `make clock-balance`, sign-off clocks | missed |
+| clock-pin slew | at most 320 ps | 470.5 ps at the SRAM clock gates' outputs, 47 pins over at SS | sign-off electrical | missed |
+| sign-off verdict | SIGNOFF PASS | FAIL: 18 groups pass; slack, clocks and electrical open; crossings passes once clk_cfg and clk_core are declared related (own run); the rest failed only on pending rows since removed | `signoff run signoff/etu.toml` | open |
 | global route overflow | 0 | 0 | route-c188119 | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
 | schedule rate | one record per 4 cycles | 4.000 | bench `workload` | met |
@@ -117,6 +119,10 @@ Open: setup in func at SS (`local_out_ready` into clock-gate enables, fixed
 in commit 3856d49 but not yet routed); hold at FF on three configuration
 paths (-6.0 ps); the port registers' spread against the mean clock arrival
 (52.8 ps); the clock slew at the SRAM clock gates' outputs and the scan
-enable's gate pins; the instance count over the plan. Each stands in
-`signoff/pending`. RTL is not frozen, because the enable fix still has to go
-through layout.
+enable's gate pins; the instance count over the plan; the shift-mode hold
+at the configuration inputs. Each stands in `signoff/pending`.
+
+RTL is frozen at the routed design (specification, RTL freeze), with a core
+of 245.376 x 98.280 um and a die of 247.536 x 100.440 um. The enable fix of
+commit 3856d49 is the first change after the freeze, for sign-off's setup
+report, and waits for its layout run.
