@@ -267,64 +267,55 @@ appear. The IR cases use the ETU's placed database.
 Results
 -------
 
-The ETU databases come from the flow's placeholder netlist, not from the RTL:
-a stand-in with the ETU's exact ports, the ten macros under their final
-instance names, the clock muxes and capture gates, and 11,676 scan flops in
-random logic, 52,797 instances in all. No workload VCD exists yet, so the
-activity is the default above, and the placed database has no clock tree, so
-its clock nets are ideal and carry no tree buffers. Every IR figure is an
-estimate, because both macros have a typical view only.
+Every figure below comes from the routed layout of run ``route-c188119``
+(``6_final.odb`` and ``6_final.v``), unless the row names another database.
+The IR figures are estimates, because both macros have a typical view only.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - database
-     - power
      - figure
      - verdict
    * - ``ir-func``
-     - ETU ``3_place.odb`` (SHA-1 ``f0e889c8``)
-     - 20.80 mW of cells and 32 mW of macro estimates
-     - VDD 18.86 mV at 1.0 times and 23.57 mV (3.37%) at 1.25 times, VSS
-       15.61 and 19.51 mV (2.79%)
-     - FAIL
+     - VDD 9.25 mV (1.32%) and VSS 9.81 mV (1.40%) at 1.25 times, workload
+       activity on 1,766 pins and propagated from them
+     - PASS
    * - ``ir-shift``
-     - ETU ``3_place.odb`` (``f0e889c8``)
-     - 14.34 mW of cells and 32 mW of macro estimates
-     - VDD 15.65 and 19.57 mV (2.80%), VSS 14.51 and 18.14 mV (2.59%)
+     - 1.26% at 1.25 times
      - PASS
    * - ``slvt-share``
-     - ETU ``3_place.odb`` (``f0e889c8``)
-     -
-     - 0 of 48,560 cells (0.00%)
+     - 0.00%
      - PASS
    * - ``hold-buffers``
-     - small block ``4_cts.odb`` (``f08e6542``)
-     -
-     - 13 buffers, 0.95 of 119.99 um2 (0.79%)
+     - 7,134 buffers, 700.25 of 10,106.91 um2 (6.93%)
      - PASS
    * - ``clock-balance``
-     - small block ``4_cts.odb`` (``f08e6542``)
-     -
-     - four core roots 4.3 ps apart and port registers within 3.8 ps, with
-       the configuration root added 85.0 ps
-     - PASS, FAIL
+     - the five roots within 19.9 ps at SS; port registers of ``clk_core``
+       up to 52.8 ps from their mean
+     - FAIL
+   * - ``capture-timing``
+     - gate enables +98.8 ps setup at SS, +363.0 ps hold at FF, flow SPEF
+     - PASS
+   * - ``scan-sim``
+     - 16 chains of 842 and 843 flops, 13,486 bits
+     - PASS
+   * - ``capture-sim``
+     - 13,486 flops unloaded after 3 pulses, 3,275 changed, none differ
+     - PASS
+   * - ``bist-sim``
+     - all ten macros pass from AXI4-Lite and from the pins
+     - PASS
+   * - ``four-state``
+     - 38 control outputs known from cycle 17 of reset on
+     - PASS
 
-The worst functional drop on VDD sits at the pins of the link 0 frame buffer
-(15.95, 67.54 um), 42 um up its M9 strap from the nearest VDD bump, and on
-VSS at the link 3 frame buffer. The placed database has 2,822 instances, the
-buffers that placement added, with open supply pins. The checks connect them
-in memory, but sign-off's grid check will find them in the database until the
-flow runs ``global_connect`` after placement.
-
-``hold-buffers`` and ``clock-balance`` have not run on an ETU database,
-because the flow has not yet built a clock tree. Run on the placed database
-they fail as they must, with no clock tree. Their traversal was tried on the
-placed ETU database with the tree check taken out: it found all 11,676
-registers under the five muxes and the 88 configuration port registers in 34 s
-for both corners. The VCD path of the IR check was run once on a synthetic
-VCD of three ports, which it annotated, and has not met a workload file.
+``clock-balance`` measures from the clock ports in func only. In shift the
+scan clocks skip the stage ahead of the clock muxes that the clk_cfg delay
+chain makes up for in func, so the clk_cfg tree is late there; sign-off's
+shift timing shows it as 128.2 ps of hold at the configuration inputs. The
+check does not yet measure the trees from the mux outputs, which both modes
+share.
 
 Grid sizing at placement
 ------------------------
