@@ -556,11 +556,12 @@ its own message. The stuck macro models are ``tests/cases/gatesim_stuck_*.v``.
 Results
 ~~~~~~~
 
-Every run was made on a copy of ``scan_stitched.v`` and ``scan_chains.txt``
-from the flow's placement, kept in ``build/gatesim/netlist`` (netlist SHA-1
-``c0f3f4cd``) because the flow was rerunning. That netlist was synthesized before ``DESIGN_CLOCKS`` was set
-to 12. It holds 16 design clocks (``ID`` reads 0x4554_0110) and 14,603 scan
-flops on 16 chains of 912 and 913. The final netlist has not been simulated.
+The routed netlist of run ``route-c188119`` passes all three checks (first
+Results table of this document, ``ID`` reads 0x4554_010c). The runs below
+came first, on a copy of ``scan_stitched.v`` and ``scan_chains.txt`` from an
+earlier placement, kept in ``build/gatesim/netlist`` (netlist SHA-1
+``c0f3f4cd``). That netlist held 16 design clocks (``ID`` reads
+0x4554_0110) and 14,603 scan flops on 16 chains of 912 and 913.
 
 .. list-table::
    :header-rows: 1
