@@ -65,6 +65,14 @@ the grid is solved at 1.0 times the power and the drop is multiplied by 1.25.
 The limit of 3% of 0.7 V is 21 mV at 1.25 times, which is 16.8 mV (2.4%) at
 1.0 times, the bar that sign-off applies to its own figure.
 
+Each run also draws the drop of both rails at 1.25 times into
+``build/checks/ir-func/func.map.png`` or ``build/checks/ir-shift/shift.map.png``
+(``scripts/ir_map.py``). The die is shown in 1 um tiles, each coloured by the
+worst instance in it, with the feed pads and the worst instance marked. A
+voltage file that cannot be read or parsed fails the check. ``ir-map`` redraws
+a map from the files of an earlier run (``IR_MAP_MODE``, ``IR_MAP_IN``) into
+``build/checks/ir-map``.
+
 Power
 ~~~~~
 
@@ -253,6 +261,10 @@ appear. The IR cases use the ETU's placed database.
    * - ``ir-func-limit``, ``ir-shift-limit``
      - the placed database against a limit of 0.1%
      - ``FAIL`` with the figure
+   * - ``ir-map-garbled``
+     - ``ir-map`` on the voltage files of ``tests/cases/ir_map_garbled``,
+       whose VDD file has a truncated line
+     - ``FAIL``, line 4 cannot be parsed
    * - ``slvt-tiny``
      - the small block at the clock tree
      - ``PASS``

@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_RESULTS ?= $(ETU_ROOT)/build/flow/results/asap7/etu/base
 FLOW_ECO_RESULTS ?= $(ETU_ROOT)/build/flow/results/asap7/etu/eco
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 CHECKS_THREADS ?= 3
 CHECKS_DIR := $(ETU_ROOT)/build/checks
 CHECKS_CASES := $(ETU_ROOT)/tests/cases
@@ -22,6 +23,9 @@ CLOCK_DB ?= $(call latest_result,5_route.odb 4_cts.odb)
 IR_LIMIT ?= 3
 IR_SCALE ?= 1.25
 IR_PAD ?= 16
+IR_MAP_MODE ?= func
+IR_MAP_IN ?= $(CHECKS_DIR)/ir-$(IR_MAP_MODE)
+IR_MAP_DIE ?= 247.5 100.4
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_VCD := $(POWER_DIR)/workload.vcd
 IR_ACTIVITY ?= $(POWER_VCD)
@@ -54,7 +58,7 @@ define run_check
 	exit $$status
 endef
 
-.PHONY: checks power-vcd ir-func ir-shift slvt-share hold-buffers clock-balance capture-timing checks-selftest
+.PHONY: checks power-vcd ir-func ir-shift ir-map slvt-share hold-buffers clock-balance capture-timing checks-selftest
 
 checks: ir-func ir-shift slvt-share hold-buffers clock-balance capture-timing
 
@@ -78,11 +82,22 @@ power-vcd: $(POWER_VCD)
 
 ir-func: $(if $(filter $(POWER_VCD),$(IR_ACTIVITY)),$(POWER_VCD))
 	$(call run_check,ir-func,ir_drop.tcl,ETU_IR_MODE=func ETU_CHECK_DB=$(IR_DB) ETU_IR_LIMIT_PCT=$(IR_LIMIT) \
-	  ETU_IR_SCALE=$(IR_SCALE) ETU_IR_PAD=$(IR_PAD) ETU_IR_ACTIVITY=$(IR_ACTIVITY) ETU_IR_SCOPE=$(IR_SCOPE))
+	  ETU_IR_SCALE=$(IR_SCALE) ETU_IR_PAD=$(IR_PAD) ETU_IR_ACTIVITY=$(IR_ACTIVITY) ETU_IR_SCOPE=$(IR_SCOPE) \
+	  PYTHON_EXE=$(PYTHON_EXE))
 
 ir-shift:
 	$(call run_check,ir-shift,ir_drop.tcl,ETU_IR_MODE=shift ETU_CHECK_DB=$(IR_DB) ETU_IR_LIMIT_PCT=$(IR_LIMIT) \
-	  ETU_IR_SCALE=$(IR_SCALE) ETU_IR_PAD=$(IR_PAD) ETU_IR_ACTIVITY=$(IR_SHIFT_ACTIVITY) ETU_IR_SCOPE=$(IR_SCOPE))
+	  ETU_IR_SCALE=$(IR_SCALE) ETU_IR_PAD=$(IR_PAD) ETU_IR_ACTIVITY=$(IR_SHIFT_ACTIVITY) ETU_IR_SCOPE=$(IR_SCOPE) \
+	  PYTHON_EXE=$(PYTHON_EXE))
+
+# map redrawn from the voltages of an earlier run
+IR_MAP_IMAGE = $(CHECKS_DIR)/ir-map/$(IR_MAP_MODE).map.png
+
+ir-map:
+	@mkdir -p $(dir $(IR_MAP_IMAGE)) && rm -f $(IR_MAP_IMAGE)
+	@$(PYTHON_EXE) $(ETU_ROOT)/scripts/ir_map.py --die $(IR_MAP_DIE) --scale $(IR_SCALE) $(IR_MAP_IN) $(IR_MAP_MODE) \
+	  $(IR_MAP_IMAGE) || { echo "ir-map: FAIL no map of $(IR_MAP_IN)"; exit 1; }
+	@echo "ir-map: $(IR_MAP_IMAGE)"
 
 slvt-share:
 	$(call run_check,slvt-share,slvt_share.tcl,ETU_CHECK_DB=$(SLVT_DB) ETU_SLVT_LIMIT_PCT=$(SLVT_LIMIT))
@@ -146,6 +161,7 @@ checks-selftest: $(TINY_RESULTS)/4_cts.odb
 	$(call expect_failure,ir-no-m9,no M9 strap of VDD,ir-func IR_DB=$(SELFTEST_DIR)/no_m9.odb)
 	$(call expect_failure,ir-func-limit,ir-func: FAIL [0-9],ir-func IR_DB=$(IR_DB) IR_LIMIT=0.1)
 	$(call expect_failure,ir-shift-limit,ir-shift: FAIL [0-9],ir-shift IR_DB=$(IR_DB) IR_LIMIT=0.1)
+	$(call expect_failure,ir-map-garbled,line 4 cannot be parsed,ir-map IR_MAP_IN=$(CHECKS_CASES)/ir_map_garbled)
 	$(call expect_pass,slvt-tiny,slvt-share SLVT_DB=$(TINY_RESULTS)/4_cts.odb)
 	$(call expect_failure,slvt-swapped,slvt-share: FAIL 100.00%,slvt-share SLVT_DB=$(SELFTEST_DIR)/tiny_slvt.odb)
 	$(call expect_pass,hold-tiny,hold-buffers HOLD_DB=$(TINY_RESULTS)/4_cts.odb)

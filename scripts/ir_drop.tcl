@@ -25,6 +25,9 @@ if {$mode ni {func shift}} {
 if {$activity ne "" && ![file readable $activity]} {
   give_up "cannot read activity file '$activity'"
 }
+if {![info exists ::env(PYTHON_EXE)]} {
+  give_up "no PYTHON_EXE to draw the map"
+}
 file mkdir $out
 
 # typical libraries
@@ -269,6 +272,18 @@ foreach net {VDD VSS} {
     $check $net $drop_mv $scaled_mv $scaled_pct $scale $worst_place]
 }
 
+# drop map
+set map $out/$mode.map.png
+set status [catch {
+  exec $::env(PYTHON_EXE) $::env(ETU_ROOT)/scripts/ir_map.py --die $die_width $die_height --scale $scale \
+    $out $mode $map 2>@1
+} message]
+if {$status} {
+  regsub {\s*child process exited abnormally$} $message {} message
+  give_up "no map, $message"
+}
+puts "$check: map $map"
+
 set verdict [expr {$worst_pct <= $limit_pct ? "PASS" : "FAIL"}]
 
 # report
@@ -286,6 +301,7 @@ puts $report [format "total power     %.2f mW" [expr {$total_power * 1e3}]]
 puts $report "open supply pins $open_supply instances, connected for this analysis"
 puts $report "feeds           $pad um square pads on the 50 um bump array, M9 nodes of the rail under each"
 puts $report "M8, M9          8.4e-3 and 8.9e-3 per um (0.336 and 0.356 ohm per square)"
+puts $report "map             $map"
 puts $report ""
 puts $report [format "%-5s %10s %10s %8s  %s" rail "1.0x mV" "${scale}x mV" "${scale}x %" "worst instance"]
 foreach row $rows {
