@@ -47,11 +47,12 @@ ci: ci-function ci-flow ci-early flow-check flow-check-selftest
 # command and the project's own checks run on the final layout and netlist,
 # side by side. Every check runs even when an earlier one fails, and the
 # target fails if any of them did. run.txt keeps the commit, the thread
-# counts and the wall time.
+# counts and the wall time, and the sign-off figures go to runs/signoff.csv.
 SIGNOFF_RESULTS := build/signoff
 OWN_CHECKS := flow-check ir-func ir-shift slvt-share hold-buffers clock-balance capture-timing \
 	scan-sim capture-sim bist-sim four-state views views-check
 OWN_CHECK_JOBS ?= 2
+SIGNOFF_FLAGS ?= --record
 
 signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
@@ -63,7 +64,7 @@ signoff:
 	$(MAKE) --no-print-directory gds FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	flow_end=$$(date +%s); \
 	if [ $$status -eq 0 ]; then \
-	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RESULTS)/etu > $(SIGNOFF_RESULTS)/etu.log 2>&1; \
+	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RESULTS)/etu > $(SIGNOFF_RESULTS)/etu.log 2>&1; \
 	    echo $$? > $(SIGNOFF_RESULTS)/etu.status; } & \
 	  $(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS:%=signoff-check-%); \
 	  wait; \
