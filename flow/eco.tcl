@@ -214,9 +214,8 @@ puts "eco: $scan_delays scan inputs delayed for shift hold"
 estimate_parasitics -placement
 
 # repair
-# The ECO repairs against extracted parasitics, which agree with sign-off's
-# within a few ps, so its margins are the small ones of the eco section
-# rather than the clock tree's.
+# The margins are the small ones of the eco section rather than the clock
+# tree's, because the wires are routed again along the same guides.
 set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
 eco_step repair_design_helper
@@ -271,13 +270,25 @@ proc eco_unroute { net } {
 dict for {name net} $changed_nets {
   eco_unroute $net
 }
-puts "eco: [dict size $changed_nets] nets to route again, $changed_insts new, resized or moved cells"
+puts "eco: [dict size $changed_nets] nets with new guides, $changed_insts new, resized or moved cells"
 eco_step global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
+# Routed from a new session, the detailed router assigned tracks to every net
+# while the old wires stayed, reached 2 million violations in its first
+# iteration and crashed. Every signal wire is therefore removed and the whole
+# design is routed again along its guides, which cost a full detailed route.
+set unrouted 0
+foreach net [eco_signal_nets $block] {
+  if { [$net getWire] ne "NULL" } {
+    eco_unroute $net
+    incr unrouted
+  }
+}
+puts "eco: wires of $unrouted signal nets removed"
+
 # detailed route with the flow's settings
-# In a new session the router visits every region in its first iteration,
-# however few nets are open, so it needs about the memory of a full route
-# (23 GB at 4 threads on this design).
+# It runs on its own fixed thread count, since only this step is long.
+set_thread_count $::env(ETU_ECO_ROUTE_THREADS)
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
