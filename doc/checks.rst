@@ -185,7 +185,11 @@ the five clock muxes in both modes. The functional mode reads ``CLOCK_SDC``
 session of its own (SS, then FF, the libraries of every flavour with the
 macros' typical views), because OpenSTA mixes corners in a clock's latency
 when several are loaded, and the two SDCs cannot share a session. The clocks
-are propagated, with placement parasitics. OpenSTA passes no clock edge
+are propagated. A routed database is extracted once with the flow's rules
+(``rcx_patterns.rules``) and every session reads that SPEF, while an unrouted
+one is timed with placement parasitics. On the routed layout of run
+``route-a644eb6`` the placement parasitics had put the functional trees
+16.5 ps apart, where the extraction puts them 43.2 ps apart. OpenSTA passes no clock edge
 through an ICG whose enable is held at 1, so with ``test_mode`` held the
 capture gates or the clock gates would stop the clocks. As in the flow, both
 SDCs are read with ``::etu_test_pins_free`` set and ``test_mode`` and

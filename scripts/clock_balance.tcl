@@ -31,6 +31,29 @@ file mkdir $out
 # because OpenSTA mixes corners in the latency of a clock when several are
 # loaded, and the two modes' SDCs cannot share a session.
 if {![info exists ::env(ETU_CLOCK_CORNER)]} {
+  # parasitics
+  # A routed database is extracted once, with the flow's rules, and every
+  # session reads the SPEF, since placement estimates ignore the real wires.
+  read_db $database
+  set wired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  if {$wired > 0} {
+    define_process_corner -ext_model_index 0 X
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+      give_up "extraction failed, $message"
+    }
+    write_spef $out/extracted.spef
+    set ::env(ETU_CLOCK_SPEF) $out/extracted.spef
+    set parasitics "extracted ([file tail $platform/rcx_patterns.rules])"
+  } else {
+    set ::env(ETU_CLOCK_SPEF) ""
+    set parasitics "placement parasitics"
+  }
+
   set results {}
   set failed {}
   foreach mode $modes {
@@ -65,7 +88,7 @@ if {![info exists ::env(ETU_CLOCK_CORNER)]} {
   foreach mode $modes {
     puts $report [format "%-15s %s" "$mode sdc" [dict get $sdc_of $mode]]
   }
-  puts $report "timing          clocks propagated, placement parasitics, latency from the clock port"
+  puts $report "timing          clocks propagated, $parasitics, latency from the clock port"
 
   # roots
   foreach mode $modes {
@@ -169,8 +192,12 @@ foreach port {test_mode scan_en} {
   catch {unset_case_analysis [get_ports $port]}
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(ETU_CLOCK_SPEF) ne ""} {
+  read_spef $::env(ETU_CLOCK_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 sta::worst_slack_cmd max
 
 # midpoint of the early and late arrival of the rising edge at a pin, in ps,
