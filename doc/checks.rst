@@ -338,7 +338,9 @@ The IR figures are estimates, because both macros have a typical view only.
      - gate enables +98.8 ps setup at SS, +363.0 ps hold at FF, flow SPEF
      - PASS
    * - ``scan-sim``
-     - 16 chains of 842 and 843 flops, 13,486 bits
+     - ``scan_stitched.v`` and ``6_final.v`` of run ``route-a644eb6``, 16
+       chains of 842 and 843 flops. Each chain is flushed with 0011 and then
+       loaded with one random pattern, 26,972 bits in 2,532 cycles.
      - PASS
    * - ``capture-sim``
      - 13,486 flops unloaded after 3 pulses, 3,275 changed, none differ

@@ -168,8 +168,11 @@ given above, the first edges one period after time zero. Bit ``n`` of chain
 ``c`` goes on ``scan_in[c]`` 2.25 ns after edge ``n`` of the first flop's
 phase, and is expected on ``scan_out[c]`` 2.25 ns after edge ``n + L`` of the
 last flop's phase, complemented when the length ``L`` is odd. Each chain is
-loaded with ``L`` random bits and unloaded while a second pattern is loaded.
-A chain shorter than 64 flops is checked over 64 bits. The run fails on any X
+first flushed with ``L`` bits of the repeating sequence 0011 and then loaded
+with ``L`` random bits, which are unloaded while a second random pattern is
+loaded. The random load starts right after the flush and unloads it. Every bit
+of the flush and of the random pattern is checked on ``scan_out``, and a chain
+shorter than 64 flops is checked over 64 bits of each. The run fails on any X
 or wrong bit on ``scan_out``, on a chain that does not finish, on a chain file
 line that it cannot read, and on a missing tool, file or model, a compile
 error or a time-out (one hour by default).
@@ -177,8 +180,8 @@ error or a time-out (one hour by default).
 ``make scan-sim-selftest`` runs a small netlist under ``tests/cases`` twice.
 ``scan_tiny.v`` holds 66 scan flops on sixteen chains of four or five and must
 pass. ``scan_tiny_broken.v`` differs in one connection, which feeds the third
-flop of chain 9 from the first and so skips the second. It must fail, and on
-chain 9 only.
+flop of chain 9 from the first and so skips the second. It must fail in the
+flush and in the random pattern, and on chain 9 only.
 
 Results
 -------
@@ -208,8 +211,9 @@ synthesis of the RTL.
      - 4 to 5
      - one flop
      - 3>2, 2>1, 1>0
-     - pass, 1,024 bits in 72 cycles. The broken copy fails with 43 of 64
-       bits of chain 9 wrong and no other chain failing.
+     - pass, 2,048 bits of flush and random pattern in 136 cycles. The broken
+       copy fails with 32 of 64 flush bits and 43 of 64 random bits of chain 9
+       wrong and no other chain failing.
    * - medium, ORFS to ``6_final.v``
      - 386
      - 24 to 25

@@ -17,8 +17,8 @@ scan-sim:
 	$(SCAN_SIM) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --work $(SCAN_DIR)/sim
 
 # scan_tiny_broken.v feeds the third flop of chain 9 from the first, skipping
-# the second. It must fail, and on that chain only, while the intact netlist
-# passes.
+# the second. It must fail in both the flush and the random pattern, and on
+# that chain only, while the intact netlist passes.
 scan-sim-selftest:
 	$(SCAN_SIM) --netlist $(SCAN_CASES)/scan_tiny.v --chains $(SCAN_CASES)/scan_tiny.chains \
 	  --work $(SCAN_DIR)/selftest/intact
@@ -27,8 +27,10 @@ scan-sim-selftest:
 	      --work $(SCAN_DIR)/selftest/broken > $(SCAN_DIR)/selftest/broken.log 2>&1; then \
 	  echo "scan-sim-selftest: the broken chain passed"; exit 1; \
 	fi
-	@grep -q "^scan_shift: chain 9 length 4 failed" $(SCAN_DIR)/selftest/broken.log || \
-	  { echo "scan-sim-selftest: the broken netlist failed without naming chain 9"; exit 1; }
+	@grep -q "^scan_shift: chain 9 length 4 failed .* flush bits" $(SCAN_DIR)/selftest/broken.log || \
+	  { echo "scan-sim-selftest: the flush did not fail on chain 9"; exit 1; }
+	@grep -q "^scan_shift: chain 9 length 4 failed .* random bits" $(SCAN_DIR)/selftest/broken.log || \
+	  { echo "scan-sim-selftest: the random pattern did not fail on chain 9"; exit 1; }
 	@grep -q "^scan_shift: chain [0-8] \|^scan_shift: chain 1[0-5] " $(SCAN_DIR)/selftest/broken.log && \
 	  { echo "scan-sim-selftest: a chain other than 9 failed"; exit 1; } || true
 	@echo "scan-sim-selftest: the broken chain failed as expected"

@@ -133,7 +133,7 @@ def macro_shell(name, lef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="shift a pattern through every scan chain of the etu netlist")
+    parser = argparse.ArgumentParser(description="shift a flush and a random pattern through every scan chain of the etu netlist")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
@@ -200,7 +200,7 @@ def main():
     except subprocess.TimeoutExpired:
         raise SimError(f"simulation ran past {args.timeout} s")
     lines = [line.rstrip() for line in open(log) if line.startswith("scan_shift:")]
-    for line in lines[:40]:
+    for line in lines[:40] + lines[40:][-1:]:
         print(line)
     if result.returncode != 0 or not lines or "PASS" not in lines[-1]:
         raise SimError(f"scan shift failed, see {log}")

@@ -16,7 +16,7 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++)
       if (LENGTHS[16 * chain +: 16] > longest)
         longest = LENGTHS[16 * chain +: 16];
-    return longest + (longest < MIN_CHECKED ? MIN_CHECKED : longest) + 3;
+    return longest + 2 * (longest < MIN_CHECKED ? MIN_CHECKED : longest) + 3;
   endfunction
 
   logic [3:0] scan_clk = '0;
@@ -56,27 +56,53 @@ module scan_shift_tb;
   int checked = 0;
   int unknown = 0;
   int mismatched = 0;
+  int flush_wrong = 0;
+  int random_wrong = 0;
   int finished = 0;
 
   // Bit n goes on scan_in 2.25 ns after edge n of the first flop's phase and
   // reaches scan_out after edge n + LENGTH of the last flop's phase. Every SDFH
   // stage inverts, so an odd chain returns the complement. A short chain is
-  // checked over at least MIN_CHECKED bits.
+  // checked over at least MIN_CHECKED bits. The random pattern follows
+  // CHECKED bits of 0011 flush without a gap and unloads them.
   for (genvar chain = 0; chain < CHAINS; chain++) begin : shift_chain
     localparam int LENGTH = LENGTHS[16 * chain +: 16];
     localparam int APPLY = FIRST_PHASES[4 * chain +: 4] * PHASE_STEP + PORT_DELAY;
     localparam int STROBE = LAST_PHASES[4 * chain +: 4] * PHASE_STEP + PORT_DELAY;
     localparam int CHECKED = LENGTH < MIN_CHECKED ? MIN_CHECKED : LENGTH;
+    logic flush [0:CHECKED - 1];
     logic pattern [0:LENGTH + CHECKED - 1];
     int seed = SEED + chain;
-    int errors = 0;
+    int flush_errors = 0;
+    int random_errors = 0;
+
+    task automatic check(input string name, input int bit_index, input logic expected,
+                         inout int errors);
+      checked++;
+      if (scan_out[chain] !== expected) begin
+        if ($isunknown(scan_out[chain]))
+          unknown++;
+        else
+          mismatched++;
+        if (errors < 4)
+          $display("scan_shift: chain %0d %s bit %0d: scan_out %b, expected %b",
+                   chain, name, bit_index, scan_out[chain], expected);
+        errors++;
+      end
+    endtask
 
     initial begin
+      for (int bit_index = 0; bit_index < CHECKED; bit_index++)
+        flush[bit_index] = bit_index % 4 >= 2;
       for (int bit_index = 0; bit_index < LENGTH + CHECKED; bit_index++)
         pattern[bit_index] = $random(seed);
       fork
         begin
           #APPLY;
+          for (int bit_index = 0; bit_index < CHECKED; bit_index++) begin
+            scan_in[chain] = flush[bit_index];
+            #PERIOD;
+          end
           for (int bit_index = 0; bit_index < LENGTH + CHECKED; bit_index++) begin
             scan_in[chain] = pattern[bit_index];
             #PERIOD;
@@ -85,24 +111,21 @@ module scan_shift_tb;
         begin
           #(LENGTH * PERIOD + STROBE);
           for (int bit_index = 0; bit_index < CHECKED; bit_index++) begin
-            logic expected;
-            expected = pattern[bit_index] ^ LENGTH % 2;
-            checked++;
-            if (scan_out[chain] !== expected) begin
-              if ($isunknown(scan_out[chain]))
-                unknown++;
-              else
-                mismatched++;
-              if (errors < 4)
-                $display("scan_shift: chain %0d bit %0d: scan_out %b, expected %b",
-                         chain, bit_index, scan_out[chain], expected);
-              errors++;
-            end
+            check("flush", bit_index, flush[bit_index] ^ LENGTH % 2, flush_errors);
             #PERIOD;
           end
-          if (errors > 0)
-            $display("scan_shift: chain %0d length %0d failed %0d of %0d bits",
-                     chain, LENGTH, errors, CHECKED);
+          for (int bit_index = 0; bit_index < CHECKED; bit_index++) begin
+            check("random", bit_index, pattern[bit_index] ^ LENGTH % 2, random_errors);
+            #PERIOD;
+          end
+          if (flush_errors > 0)
+            $display("scan_shift: chain %0d length %0d failed %0d of %0d flush bits",
+                     chain, LENGTH, flush_errors, CHECKED);
+          if (random_errors > 0)
+            $display("scan_shift: chain %0d length %0d failed %0d of %0d random bits",
+                     chain, LENGTH, random_errors, CHECKED);
+          flush_wrong += flush_errors;
+          random_wrong += random_errors;
           finished++;
         end
       join
@@ -114,11 +137,12 @@ module scan_shift_tb;
     if (finished != CHAINS)
       $display("scan_shift: FAIL, %0d of %0d chains finished", finished, CHAINS);
     else if (unknown + mismatched > 0)
-      $display("scan_shift: FAIL, %0d of %0d bits wrong (%0d unknown, %0d mismatched)",
-               unknown + mismatched, checked, unknown, mismatched);
+      $display("scan_shift: FAIL, %0d of %0d bits wrong (%0d unknown, %0d mismatched), ",
+               unknown + mismatched, checked, unknown, mismatched,
+               "%0d in the flush and %0d in the random pattern", flush_wrong, random_wrong);
     else
-      $display("scan_shift: PASS, %0d chains, %0d bits unloaded, %0d cycles",
-               CHAINS, checked, CYCLES);
+      $display("scan_shift: PASS, %0d chains, flush and random pattern, ", CHAINS,
+               "%0d bits unloaded, %0d cycles", checked, CYCLES);
     $finish;
   end
 
