@@ -160,13 +160,29 @@ foreach net [eco_signal_nets $block] {
   dict set pins_before [$net getName] [eco_net_pins $net]
 }
 
-# clock trees
-# The steps measure with the extracted parasitics and re-estimate after
-# their edits.
+# clock slew
+# A resized buffer keeps its nets, so the extraction still holds for them.
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
-puts "eco: [etu_port_balance] edits at the port registers' leaves"
+
+# repair
+# The repair runs on the extraction, before any edit that adds nets. Reading
+# the extraction again after such edits stopped repair_design with EST-0104,
+# and a repair on placement estimates after the port-register trims passed
+# at +5 ps but read -47.3 ps of setup and -19.6 ps of hold once routed and
+# extracted. The setup margin also covers the change that the full route
+# below brings.
+set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
+eco_step repair_design_helper
+eco_step repair_timing_helper
+
+# shift trees
+# The scan clocks pass only the shift inputs of the muxes, so these buffers
+# leave functional timing as repaired. The port registers' leaves are not
+# trimmed: sign-off passes them at 36.6 ps against 50 ps, and trimming them
+# cost the setup above.
 puts "eco: [etu_shift_balance 1] buffers on the shift inputs"
 
 # scan inputs in shift
@@ -206,20 +222,6 @@ foreach bterm [$block getBTerms] {
   incr scan_delays
 }
 puts "eco: $scan_delays scan inputs delayed for shift hold"
-
-# parasitics for the repair
-# Reading the extraction again after these edits stopped repair_design with
-# EST-0104 (inconsistent parasitics state), so the repair works on placement
-# estimates of every net, and its margins cover the difference.
-estimate_parasitics -placement
-
-# repair
-# The margins are the small ones of the eco section rather than the clock
-# tree's, because the wires are routed again along the same guides.
-set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
-eco_step repair_design_helper
-eco_step repair_timing_helper
 
 # legalisation of new and resized cells
 set locked {}
