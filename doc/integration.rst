@@ -7,8 +7,9 @@ its long edge to the north. The rules below must be kept by the chip around
 it. The step protocol is free of deadlock and loses no token or credit only
 under these rules.
 
-Figures marked with run ``route-c188119`` come from the first routed layout
-and will be replaced by those of the final run.
+Figures marked with run ``route-c188119`` come from the first routed layout,
+and those marked ``eco-db2bcb7`` from the layout after the ECO stage, which
+is not signed off (README). Both will be replaced by those of the final run.
 
 Clocks
 ------
@@ -197,7 +198,7 @@ check feeds each rail at its own bumps, each taken on the M9 strap of its net
 nearest the bump centre, within the bump's 16 um pad.
 
 The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
-1.0 times. The figures of run ``route-c188119`` are:
+1.0 times. The figures of run ``eco-db2bcb7`` are:
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +207,21 @@ The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
      - power and feeds
      - result
    * - ``make ir-func``
-     - ``clk_core`` and ``clk_cfg`` with the activity of the testbench's
-       workload run, bumps as 16 um pads on M9
-     - ``VDD`` 9.25 mV (1.32%), ``VSS`` 9.81 mV (1.40%) at 1.25 times
+     - 50.1 mW: ``clk_core`` and ``clk_cfg`` with the activity of the
+       testbench's workload run, bumps as 16 um pads on M9
+     - ``VDD`` 9.08 mV (1.30%), ``VSS`` 10.17 mV (1.45%) at 1.25 times
    * - ``make ir-shift``
-     - the shift clocks at 200 MHz, ``scan_in`` and every scan flop output
-       at 0.5 a shift cycle, bumps as above
-     - 1.26% at 1.25 times
+     - 46.2 mW: the shift clocks, ``scan_in`` and every scan flop output at
+       0.5 a shift cycle, bumps as above
+     - ``VDD`` 7.81 mV (1.12%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
    * - sign-off IR
-     - ideal supplies on every M9 pin shape
-     - passes at 2.4% and 1.0 times
+     - sign-off's own power, fed at the bump centres on M9
+     - 15.3 mV (2.18%) at 1.0 times, against 2.4%
+
+The drop maps of both modes are kept as ``runs/ir_func_map.png`` and
+``runs/ir_shift_map.png``. The worst drop lies on the ``VSS`` rail west of
+the frame buffers' middle columns in func, and at the frame buffer of link 0
+and the schedule bank in shift.
 
 Every figure counts each ``fakeregfile_128x64`` at 3 mW and each
 ``fakeram_256x64`` at 4 mW, 32 mW in all, on top of the power of the cells.

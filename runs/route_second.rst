@@ -2,10 +2,11 @@ Second routed layout
 ====================
 
 Run ``route-a644eb6`` took the RTL of commit 8e57cd1 (the clock-gate enable
-fix) through the flow of commit a644eb6 with ``make route`` on 8 threads, and
-the ECO stage and finish of commit c1457fe (``make gds``). The whole sign-off
-command then ran on the result with ``--record``, and so did every check of
-the project's own.
+fix) through the flow of commit a644eb6 with ``make route`` on 8 threads.
+Seven ECO runs followed on that route. The last, ``eco-db2bcb7`` (the ECO
+stage and finish of commit db2bcb7, ``make gds``), gave a finished layout,
+and ``make signoff`` ran the whole sign-off command on it with ``--record``
+beside every check of the project's own.
 
 What changed against run ``route-c188119``
 ------------------------------------------
@@ -124,7 +125,9 @@ mode at SS and FF are in ``runs/paths_route-a644eb6.txt``.
 ECO
 ---
 
-The ECO stage (``make gds``, 8 threads) has not yet given a finished layout.
+The ECO stage (``make gds``, 8 threads) reads the routed database, extracts
+it, edits the clock trees, repairs, routes the changes and finishes. Its
+first six runs gave no layout that signs off.
 
 * The first run read setup +1.7 ps at SS and hold -2.1 ps at FF on 8
   endpoints from its own extraction, in line with sign-off. It added 68
@@ -138,12 +141,100 @@ The ECO stage (``make gds``, 8 threads) has not yet given a finished layout.
   extraction was read again. The third, with the scan-input cells moved
   ahead of that read, stopped the same way, so the cause is not the order
   of the edits.
-* The fourth repairs on placement estimates of every net instead of the
+* The fourth repaired on placement estimates of every net instead of the
   extraction read again. It passed the repair (1,204 hold buffers, against
   457 on the extraction in the first run, 2,632 nets to route again) and
-  was in its detailed route when this record was committed, at the end of
-  the session, so it gave no layout.
+  was in its detailed route at the end of a session.
+* The fifth, the same script run alone on 8 threads, assigned tracks to
+  every net in its detailed route although only the 2,632 changed nets had
+  lost their wires. Its first iteration passed 2 million violations at 80%,
+  with thousands of ``marker bloat 4x width`` warnings that the full route
+  never gave, and the router crashed (segmentation fault). Since then the ECO
+  removes every signal wire (63,547 nets) and routes the whole design again
+  along the guides, on 14 threads of its own (commit 05e3a85).
+* The sixth routed clean in 1 h 32 min (0 violations, 29.9 GB), but its own
+  extraction read setup -47.3 ps at SS on 15 endpoints and hold -19.6 ps at
+  SS and -12.8 ps at FF on 41. The worst setup path runs from
+  ``gen_link[7].u_link.u_ingress.decode_data[3]`` to the clock gate
+  ``u_barrier.gen_link[7].u_link.u_gate_expected``, launched at 569.1 ps of
+  clock latency and captured at 401.8 ps. The port-register trims had
+  delayed the launching leaf, and the repair after them, on placement
+  estimates, had seen no setup miss at +5 ps. The worst hold path,
+  ``u_local_in.data_reg[155]`` to ``u_local_in.gen_lane[2].u_lane.data_reg[27]``,
+  had its capture clock 108 ps after its launch clock.
 
-The detailed route of an ECO in a new session visits every region in its
-first iteration, so it takes about as long and as much memory as a full
-route's first iterations. It must run alone on this machine.
+The seventh run (commit db2bcb7) repairs on the extraction before any edit
+that adds nets, with margins of 10 ps for setup and 8 ps for hold, drops the
+port-register trims and keeps only edits that act in shift: the shift-input
+buffers and the scan-input hold cells.
+
+Seventh run: ``eco-db2bcb7``
+----------------------------
+
+The repair on the extraction resized 3 cells for setup (+3.8 to +7.7 ps at
+the ``u_gate_expected`` enable, short of the 10 ps margin) and put 1,899 hold
+buffers on 1,889 endpoints at the 8 ps margin. The shift trims, measured on
+the extraction, added one buffer ahead of ``core0`` and one ahead of ``cfg``.
+3,931 nets took new guides, and the full detailed route came clean in 1 h
+33 min (0 violations, 29.8 GB at 14 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - ECO extraction after
+     - sign-off after
+   * - setup, func SS
+     - +1.7 ps
+     - +12.2 ps
+     - +12.2 ps
+   * - hold, func SS / FF
+     - +9.1 / -2.1 ps, 8 endpoints at FF
+     - -15.0 / -11.3 ps, 86 endpoints
+     - -15.0 / -11.3 ps, 53 at SS, 86 at FF
+   * - hold, shift SS
+     - -46.6 ps at the scan inputs
+     - not timed (func constraints)
+     - -15.0 ps, the functional path below; the scan inputs pass
+   * - slew and capacitance
+     - none over
+     - 14 slew, 1 capacitance
+     - 14 pins over 320 ps at SS (worst 487.3 ps), one ``eco_scan_hold`` output at 24.5 fF against 23.0 fF
+   * - hold buffers (``make hold-buffers``)
+     - 6.53%
+     - not measured
+     - 8.30% against 8%
+   * - shift trees (``make clock-balance``, extracted)
+     - 35.2 ps at SS
+     - not measured
+     - 9.3 ps at SS, 11.0 ps at FF
+   * - functional trees and port registers (extracted)
+     - 43.2 ps, 40.2 ps
+     - not measured
+     - 48.5 ps, 48.0 ps
+
+Three causes stand out in the reports.
+
+* The worst hold path, ``u_local_in.data_reg[154]`` to
+  ``u_local_in.gen_lane[2].u_lane.data_reg[26]``, is a flop, an inverter and
+  a flop, with its capture clock at 564.1 ps and its launch clock at 455.4 ps
+  at SS. The same path met hold before the ECO. Routing every net again,
+  the clock nets among them, moved the clock arrivals by tens of ps after the
+  hold repair had been done against the old ones, so a repair before the
+  route cannot hold.
+* The scan-input hold cells (HB4xp67) sit at the port buffers and drive the
+  whole wire to the chain's first flop (21.8 fF, 176.6 ps of slew at FF).
+  Moved ahead of the repair, they are no longer seen by repair_design, so 14
+  scan-in pins break the slew limit and one cell its capacitance limit.
+* The 8 ps hold margin on 1,889 endpoints added 1.3% of area in hold buffers
+  and broke the 8% hold-buffer limit.
+
+Sign-off also fails lvs on 13 M2 shapes of the database that the GDS lacks
+(``gds/wires``), which sign-off of the base route's finish had not shown. That was not traced before the end of the session.
+
+Next, the ECO keeps the full route but repairs hold after it, in the same
+session, against a fresh extraction, and routes again incrementally there, as
+the flow does for antenna repair. The scan-input hold cells go beside the
+first flop of each chain, ahead of repair_design, and the hold margin returns
+to 5 ps.

@@ -91,6 +91,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off drc passes
      - 9,987.3
      - 67,700
+   * - ``eco-db2bcb7``
+     - 12
+     - ECO on the route of ``route-a644eb6``: repair, full detailed route, finish and sign-off
+     - +12.2
+     - 0
+     - -15.0 (func and shift SS); -11.3 (FF)
+     - 0 (incremental)
+     - 0 (router); sign-off lvs misses 13 M2 shapes in the GDS
+     - 10,186.8
+     - 69,655
 
 Records
 -------
@@ -102,5 +112,5 @@ Records
   sign-off, and the enable fix that its setup misses asked for
   (``runs/route_first.rst``).
 * ``route-a644eb6``: the second routed layout, with the enable fix, the
-  clock trees balanced from the muxes and the ECO stage
-  (``runs/route_second.rst``).
+  clock trees balanced from the muxes, and ``eco-db2bcb7`` with the six ECO
+  runs before it (``runs/route_second.rst``).
