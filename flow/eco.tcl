@@ -208,15 +208,20 @@ foreach bterm [$block getBTerms] {
   set name eco_scan_hold_[llength [$block getInsts]]
   set cell [odb::dbInst_create $block $hold_master $name]
   set output [odb::dbNet_create $block ${name}_out]
+  set sink $buffer
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
+      set sink [$load getInst]
       $load disconnect
       $load connect $output
     }
   }
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
-  lassign [$buffer getLocation] x y
+
+  # At the port buffer the HB4xp67 drove the whole wire to the first flop
+  # (487 ps of slew at SS), so it goes beside the flop.
+  lassign [$sink getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   incr scan_delays
@@ -370,14 +375,16 @@ eco_step filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# after the repair
-eco_extract $::env(OBJECTS_DIR)/5_4_eco_after.spef
-eco_figures after
-
 # results
+# extract_parasitics drops the router's patches, which left 22,198 M2
+# min-area and 14,039 V1 enclosure errors, so the results are written first.
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 write_verilog $::env(RESULTS_DIR)/5_route.v -remove_cells [find_physical_only_masters]
+
+# after the repair
+eco_extract $::env(OBJECTS_DIR)/5_4_eco_after.spef
+eco_figures after
 
 # The scan chain list stays valid, because the repair buffers scan nets but
 # never reorders a chain. Gate-level simulation looks for it beside the netlist.

@@ -233,8 +233,9 @@ Three causes stand out in the reports.
 Sign-off also fails lvs on 13 M2 shapes of the database that the GDS lacks
 (``gds/wires``), which sign-off of the base route's finish had not shown. That was not traced before the end of the session.
 
-Next, the ECO keeps the full route but repairs hold after it, in the same
-session, against a fresh extraction, and routes again incrementally there, as
-the flow does for antenna repair. The scan-input hold cells go beside the
-first flop of each chain, ahead of repair_design, and the hold margin returns
-to 5 ps.
+The ECO stage as committed after this record writes its database before
+its closing extraction, puts each scan-input hold cell beside the chain's first flop and
+returns the hold margin to 5 ps. It has not been run. A further step, not yet
+written, is a hold repair after the full route in the same session, against
+a fresh extraction, followed by an incremental route there, as the flow does
+for antenna repair.
