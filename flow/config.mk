@@ -104,7 +104,7 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # read setup within 1.4 ps of sign-off's on the first routed layout.
 export ETU_ECO_SETUP_MARGIN = 10
 export ETU_ECO_HOLD_MARGIN = 5
-# The ECO routes the whole design again (flow/eco.tcl), on 14 threads to
+# The ECO routes the changed nets again (flow/eco.tcl), on 14 threads to
 # leave one core free.
 export ETU_ECO_ROUTE_THREADS = 14
 

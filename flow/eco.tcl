@@ -54,12 +54,21 @@ define_process_corner -ext_model_index 0 X
 
 # Each corner reads the SPEF on its own. One read for both corners left the
 # fast corner's hold 6 ps away from sign-off.
-proc eco_extract { spef } {
-  eco_step extract_parasitics -ext_model_file $::eco_rules
-  write_spef $spef
+proc eco_read_spef { spef } {
+  if { ![file readable $spef] } {
+    error "eco: cannot read $spef"
+  }
   foreach corner $::env(CORNERS) {
     eco_step read_spef -corner $corner $spef
   }
+}
+
+# extract_parasitics rewrites the wires that it reads and drops the router's
+# patches, so it runs in this session only after the results are written.
+proc eco_extract { spef } {
+  eco_step extract_parasitics -ext_model_file $::eco_rules
+  write_spef $spef
+  eco_read_spef $spef
 }
 
 proc eco_number { value what } {
@@ -105,7 +114,8 @@ proc eco_figures { label } {
 }
 
 # before the repair
-eco_extract $::env(OBJECTS_DIR)/5_4_eco_before.spef
+# flow/eco_extract.tcl extracts the base layout in a process of its own.
+eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 eco_figures before
 
 # cells the repair may use
@@ -171,8 +181,8 @@ puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 # the extraction again after such edits stopped repair_design with EST-0104,
 # and a repair on placement estimates after the port-register trims passed
 # at +5 ps but read -47.3 ps of setup and -19.6 ps of hold once routed and
-# extracted. The setup margin also covers the change that the full route
-# below brings.
+# extracted. The setup margin also covers the change that the route of the
+# changed nets below brings.
 set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
 eco_step repair_design_helper
@@ -280,21 +290,14 @@ dict for {name net} $changed_nets {
 puts "eco: [dict size $changed_nets] nets with new guides, $changed_insts new, resized or moved cells"
 eco_step global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-# Routed from a new session, the detailed router assigned tracks to every net
-# while the old wires stayed, reached 2 million violations in its first
-# iteration and crashed. Every signal wire is therefore removed and the whole
-# design is routed again along its guides, which cost a full detailed route.
-set unrouted 0
-foreach net [eco_signal_nets $block] {
-  if { [$net getWire] ne "NULL" } {
-    eco_unroute $net
-    incr unrouted
-  }
-}
-puts "eco: wires of $unrouted signal nets removed"
+# Only the nets above lose their wires; every other net keeps the wires and
+# patches of the base route, the clock trees among them. An earlier ECO
+# extracted in this session first, then routed: the detailed router read the
+# rewritten wires, reached 2 million violations in its first iteration and
+# crashed, and the full route that replaced it moved the clock wires, which
+# cost 15 ps of hold at SS after the repair.
 
-# detailed route with the flow's settings
-# It runs on its own fixed thread count, since only this step is long.
+# detailed route with the flow's settings, on its own fixed thread count
 set_thread_count $::env(ETU_ECO_ROUTE_THREADS)
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
