@@ -53,15 +53,19 @@ OWN_CHECKS := flow-check ir-func ir-shift slvt-share hold-buffers clock-balance 
 	scan-sim capture-sim bist-sim four-state views views-check
 OWN_CHECK_JOBS ?= 2
 SIGNOFF_FLAGS ?= --record
+# The flow target built first. Empty signs off the layout as it is built,
+# without asking whether its inputs changed since.
+SIGNOFF_FLOW ?= gds
 
 signoff:
 	@mkdir -p $(SIGNOFF_RESULTS)
 	@rm -f $(SIGNOFF_RESULTS)/*.status
 	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)$$(git status --porcelain 2>/dev/null | grep -q . && echo ', with local changes')"; \
 	  echo "threads flow $(FLOW_THREADS), sign-off $(SIGNOFF_THREADS), own checks $(OWN_CHECK_JOBS) at $(CHECKS_THREADS)"; \
+	  echo "flow target $(or $(SIGNOFF_FLOW),none: the layout as built)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SIGNOFF_RESULTS)/run.txt
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory gds FLOW_THREADS=$(FLOW_THREADS) || status=1; \
+	$(if $(SIGNOFF_FLOW),$(MAKE) --no-print-directory $(SIGNOFF_FLOW) FLOW_THREADS=$(FLOW_THREADS) || status=1;) \
 	flow_end=$$(date +%s); \
 	if [ $$status -eq 0 ]; then \
 	  { $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RESULTS)/etu > $(SIGNOFF_RESULTS)/etu.log 2>&1; \
@@ -74,7 +78,7 @@ signoff:
 	test "$$(cat $(SIGNOFF_RESULTS)/etu.status 2>/dev/null)" = 0 || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  if [ "$$(cat $(SIGNOFF_RESULTS)/$$check.status 2>/dev/null)" = 0 ]; then verdict=pass; else verdict=fail; status=1; fi; \
-	  line=$$(grep -h "^$$check: \(PASS\|FAIL\)" $(SIGNOFF_RESULTS)/$$check.log 2>/dev/null | tail -n 1); \
+	  line=$$(grep -h "^[a-z_-]*: \(PASS\|FAIL\)" $(SIGNOFF_RESULTS)/$$check.log 2>/dev/null | tail -n 1); \
 	  echo "$$check: $$verdict$${line:+, $$line}" >> $(SIGNOFF_RESULTS)/summary.txt; \
 	done; \
 	{ echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; \

@@ -176,6 +176,17 @@ source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 
+# functional trees and port registers
+# Both are measured on the extraction and edited ahead of the repair, so that
+# the repair sees the clocks as they will be routed. An earlier ECO trimmed
+# the port registers' leaves after the repair, on placement estimates, and
+# lost 47.3 ps of setup once routed. The new nets have no parasitics until
+# the closing extraction; they are short, since each buffer sits at the pin
+# that it drives or is driven by. The port patterns are those of the
+# clock-balance check.
+puts "eco: [etu_func_balance] buffers added or removed on the functional clock inputs"
+puts "eco: [etu_port_balance clk_core {link* local_* cfg_*}] buffers after early clock gates"
+
 # repair
 # The repair runs on the extraction, before any edit that adds nets. Reading
 # the extraction again after such edits stopped repair_design with EST-0104,
@@ -190,9 +201,7 @@ eco_step repair_timing_helper
 
 # shift trees
 # The scan clocks pass only the shift inputs of the muxes, so these buffers
-# leave functional timing as repaired. The port registers' leaves are not
-# trimmed: sign-off passes them at 36.6 ps against 50 ps, and trimming them
-# cost the setup above.
+# leave functional timing as repaired.
 puts "eco: [etu_shift_balance 1] buffers on the shift inputs"
 
 # scan inputs in shift
@@ -288,6 +297,16 @@ dict for {name net} $changed_nets {
   eco_unroute $net
 }
 puts "eco: [dict size $changed_nets] nets with new guides, $changed_insts new, resized or moved cells"
+# Pin access is computed again for the new, resized and moved cells before
+# their guides are made, as the flow does before its global route. The
+# first ECO that routed from the base route's wires, without this step,
+# stopped twice on a scan pin without an access point (DRT-1231), and each
+# stop cost a new route.
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+eco_step pin_access {*}$access_args
 eco_step global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 # Only the nets above lose their wires; every other net keeps the wires and

@@ -66,27 +66,37 @@ proc etu_shift_mean {mux clock} {
   return [expr {$total / $count}]
 }
 
-# the mux input that a scan clock port reaches, through buffers
-proc etu_shift_pin {mux} {
+# the mux input that a clock port matching the pattern reaches, through
+# buffers and clock gates
+proc etu_clock_input {mux pattern} {
   foreach iterm [[[ord::get_db_block] findInst $mux] getITerms] {
     if {![$iterm isInputSignal]} continue
     set net [$iterm getNet]
-    for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
       foreach bterm [$net getBTerms] {
-        if {[string match scan_clk* [$bterm getName]]} {
+        if {[string match $pattern [$bterm getName]]} {
           return $iterm
         }
       }
       set upstream "NULL"
       foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [regexp {^(BUF|HB)} [[[$other getInst] getMaster] getName]]} {
-          set upstream [[[$other getInst] findITerm A] getNet]
+        if {![$other isOutputSignal]} continue
+        set inst [$other getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          set upstream [[$inst findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+          set upstream [[$inst findITerm CLK] getNet]
         }
       }
       set net $upstream
     }
   }
-  error "eco_clocks: no scan clock reaches $mux"
+  error "eco_clocks: no $pattern port reaches $mux"
+}
+
+proc etu_shift_pin {mux} {
+  return [etu_clock_input $mux scan_clk*]
 }
 
 proc etu_shift_delay {load count prefix} {
@@ -146,6 +156,276 @@ proc etu_shift_balance {reestimate} {
     delete_clock [get_clocks shift_$port]
   }
   return $added
+}
+
+# Functional trees, measured on the extraction
+#
+# The clock-tree step balances the functional trees on placement estimates.
+# On the extraction of the routed base layout of run route-a644eb6 the five
+# means were 510.5 (core0), 528.7, 525.5, 538.9 and 553.8 ps (clk_cfg) at
+# SS, 43.3 ps apart against the specification's 20 ps. Each core tree can
+# take buffers on its functional input, ahead of its mux, and the clk_cfg
+# tree can lose buffers from the chain on its functional input that the
+# clock-tree step sized. Shift timing is not changed, because the scan clocks
+# pass only the shift inputs. The step is the delay of one chain buffer as
+# timed here. Of all targets, the one with the least spread plus 5 ps for
+# each buffer added or removed is taken, so that an edit must buy at least
+# 5 ps, since each one moves hold timing that the repair must then mend.
+
+set ::etu_func_trees {
+  core0 u_clock_mux_core0.u_cell clk_core
+  core1 u_clock_mux_core1.u_cell clk_core
+  core2 u_clock_mux_core2.u_cell clk_core
+  core3 u_clock_mux_core3.u_cell clk_core
+  cfg u_clock_mux_cfg.u_cell clk_cfg
+}
+
+proc etu_func_report {label} {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach {name mux clock} $::etu_func_trees {
+    set mean [etu_shift_mean $mux $clock]
+    dict set means $name $mean
+    puts [format "eco_clocks: func %s: %-5s %.1f ps" $label $name $mean]
+  }
+  set values [dict values $means]
+  puts [format "eco_clocks: func %s: spread %.1f ps" $label \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+  return $means
+}
+
+# the buffers of the chain on the functional clk_cfg input, from the capture
+# gate to the mux
+proc etu_cfg_chain {} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm u_capture.u_gate_cfg.u_cell/GCLK] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match clkdelay_cfg_input* [$inst getName]]} {
+        lappend chain $inst
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return $chain
+}
+
+# delay of a buffer from its input to its output, rising edge, slow corner, ps
+proc etu_stage_ps {inst clock} {
+  set name [$inst getName]
+  set times {}
+  foreach pin [list $name/A $name/Y] {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $arrival $clock slow]} {
+      error "eco_clocks: no $clock edge at $pin"
+    }
+    lappend times [expr {[dict get $arrival $clock slow] * 1e12}]
+  }
+  return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+
+# Removes a buffer and joins its output net to its input net.
+proc etu_buffer_remove {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "eco_clocks: [$inst getName] drives a port"
+  }
+  foreach load [$output getITerms] {
+    if {[$load getInst] eq $inst} continue
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc etu_func_balance {} {
+  set means [etu_func_report before]
+  set chain [etu_cfg_chain]
+  if {[llength $chain] == 0} {
+    error "eco_clocks: no buffer chain on the functional clk_cfg input"
+  }
+  set step [etu_stage_ps [lindex $chain 0] clk_cfg]
+  if {$step <= 0} {
+    error "eco_clocks: chain buffer delay $step ps"
+  }
+  set values [dict values $means]
+  set best ""
+  for {set target [expr {int(floor([tcl::mathfunc::min {*}$values]))}]} \
+      {$target <= [tcl::mathfunc::max {*}$values]} {incr target} {
+    set counts {}
+    set predicted {}
+    set edits 0
+    dict for {name mean} $means {
+      set count [expr {round(($target - $mean) / $step)}]
+      if {$name ne "cfg"} {
+        set count [expr {max(0, $count)}]
+      } elseif {-$count > [llength $chain]} {
+        set count [expr {-[llength $chain]}]
+      }
+      dict set counts $name $count
+      lappend predicted [expr {$mean + $count * $step}]
+      incr edits [expr {abs($count)}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted]}]
+    set cost [expr {$spread + 5.0 * $edits}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $spread $counts]
+    }
+  }
+  lassign $best cost spread counts
+  puts [format "eco_clocks: func step %.1f ps, predicted spread %.1f ps, edits %s" $step $spread $counts]
+  set edits 0
+  dict for {name count} $counts {
+    if {$count > 0} {
+      etu_shift_delay [etu_clock_input u_clock_mux_${name}.u_cell [dict get {core0 clk_core core1 clk_core core2 clk_core core3 clk_core cfg clk_cfg} $name]] \
+        $count clkdelay_${name}_func
+    } elseif {$count < 0} {
+      foreach inst [lrange [etu_cfg_chain] 0 [expr {-$count - 1}]] {
+        puts "eco_clocks: [$inst getName] removed from the clk_cfg input"
+        etu_buffer_remove $inst
+      }
+    }
+    incr edits [expr {abs($count)}]
+  }
+  if {$edits > 0} {
+    etu_func_report after
+  }
+  return $edits
+}
+
+# Port registers, measured on the extraction
+#
+# The registers on the link, local and configuration ports of clk_core should
+# see its edge within 30 ps of their mean (the clock-balance check) and
+# within 50 ps at sign-off. On the extraction of the base layout of run
+# route-a644eb6, with the trees balanced as above, every branch below the
+# local output's clock gate came 28 to 36 ps before the mean of the port
+# registers. A gate whose port registers are more than 20 ps early on
+# average takes buffers at its output, one for each step.
+
+# clock pins of the registers that a port reaches or that reach a port
+proc etu_port_clock_pins {patterns} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs] + [llength $outputs] == 0} {
+    error "eco_clocks: no port matches '$patterns'"
+  }
+  set pins {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+      dict set pins [get_full_name $clock_pin] $clock_pin
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  return [dict values $pins]
+}
+
+# the clock gate above a register clock pin, through buffers, or NULL
+proc etu_gate_above {pin} {
+  set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return "NULL"
+  }
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
+    set upstream "NULL"
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set driver [$other getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        return $driver
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set upstream [[$driver findITerm A] getNet]
+      }
+    }
+    set net $upstream
+  }
+  return "NULL"
+}
+
+proc etu_port_report {label clock patterns} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [etu_port_clock_pins $patterns] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock slow]} continue
+    lappend arrivals [list $pin [expr {[dict get $times $clock slow] * 1e12}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "eco_clocks: no $clock port register"
+  }
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 1]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set early 0.0
+  set late 0.0
+  foreach entry $arrivals {
+    set early [expr {min($early, [lindex $entry 1] - $mean)}]
+    set late [expr {max($late, [lindex $entry 1] - $mean)}]
+  }
+  puts [format "eco_clocks: ports %s: %d %s registers, mean %.1f ps, earliest %.1f ps, latest +%.1f ps" \
+    $label [llength $arrivals] $clock $mean $early $late]
+  return [list $mean $arrivals]
+}
+
+proc etu_port_balance {clock patterns} {
+  lassign [etu_port_report before $clock $patterns] mean arrivals
+  set step [etu_stage_ps [lindex [etu_cfg_chain] 0] clk_cfg]
+  set gates {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set gate [etu_gate_above $pin]
+    if {$gate eq "NULL"} continue
+    dict lappend gates [$gate getName] [expr {$arrival - $mean}]
+  }
+  set added 0
+  dict for {name offsets} $gates {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {$offset >= -20.0} continue
+    set count [expr {max(1, round(-$offset / $step))}]
+    set output [[[ord::get_db_block] findInst $name] findITerm GCLK]
+    etu_delay_output $output $count clkdelay_port
+    puts [format "eco_clocks: gate %s: %d port registers %.1f ps early, %d buffers" \
+      $name [llength $offsets] $offset $count]
+    incr added $count
+  }
+  if {$added > 0} {
+    etu_port_report after $clock $patterns
+  }
+  return $added
+}
+
+# Puts count buffers between a driver pin and its net, at the driver.
+proc etu_delay_output {driver count prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [[$driver getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name ${prefix}_[llength [$block getInsts]]
+    set net [$driver getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set input [odb::dbNet_create $block ${name}_in]
+    $input setSigType CLOCK
+    $driver disconnect
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 # Clock slew
