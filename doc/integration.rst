@@ -8,7 +8,7 @@ it. The step protocol is free of deadlock and loses no token or credit only
 under these rules.
 
 Figures marked with run ``route-c188119`` come from the first routed layout,
-and those marked ``eco-db2bcb7`` from the layout after the ECO stage, which
+and those marked ``eco-f795e8c`` from the layout after the ECO stage, which
 is not signed off (README). Both will be replaced by those of the final run.
 
 Clocks
@@ -198,7 +198,7 @@ check feeds each rail at its own bumps, each taken on the M9 strap of its net
 nearest the bump centre, within the bump's 16 um pad.
 
 The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
-1.0 times. The figures of run ``eco-db2bcb7`` are:
+1.0 times. The figures of run ``eco-f795e8c`` are:
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +211,12 @@ The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
        testbench's workload run, bumps as 16 um pads on M9
      - ``VDD`` 9.08 mV (1.30%), ``VSS`` 10.17 mV (1.45%) at 1.25 times
    * - ``make ir-shift``
-     - 46.2 mW: the shift clocks, ``scan_in`` and every scan flop output at
+     - 46.1 mW: the shift clocks, ``scan_in`` and every scan flop output at
        0.5 a shift cycle, bumps as above
-     - ``VDD`` 7.81 mV (1.12%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
+     - ``VDD`` 7.80 mV (1.11%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
    * - sign-off IR
      - sign-off's own power, fed at the bump centres on M9
-     - 15.3 mV (2.18%) at 1.0 times, against 2.4%
+     - 15.3 mV (2.19%) at 1.0 times, against 2.4%
 
 The drop maps of both modes are kept as ``runs/ir_func_map.png`` and
 ``runs/ir_shift_map.png``. The worst drop lies on the ``VSS`` rail west of

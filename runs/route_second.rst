@@ -233,9 +233,139 @@ Three causes stand out in the reports.
 Sign-off also fails lvs on 13 M2 shapes of the database that the GDS lacks
 (``gds/wires``), which sign-off of the base route's finish had not shown. That was not traced before the end of the session.
 
-The ECO stage as committed after this record writes its database before
-its closing extraction, puts each scan-input hold cell beside the chain's first flop and
-returns the hold margin to 5 ps. It has not been run. A further step, not yet
-written, is a hold repair after the full route in the same session, against
-a fresh extraction, followed by an incremental route there, as the flow does
-for antenna repair.
+The ECO stage as committed after this record (commit 4327c42) writes its
+database before its closing extraction, puts each scan-input hold cell beside
+the chain's first flop and returns the hold margin to 5 ps.
+
+Eighth and ninth runs: stopped
+------------------------------
+
+The eighth run, of commit 4327c42, was stopped in its full detailed route
+once a trial on the platform's gcd example had shown where the patches went:
+``extract_parasitics`` rewrote every wire that it read, and 507 of 507 patch
+rectangles were gone after it. The same trial, in a new session on the
+untouched routed database, put 19 hold buffers in and routed clean, with
+347 of 441 nets keeping their wires as they were. A second detailed route in
+the same session as the first, the step that the seventh record proposed,
+ripped up and routed every net again, so it was not taken.
+
+The ninth run (commit 39ee3f5) therefore extracts the base layout in a
+process of its own (flow/eco_extract.tcl), reads that SPEF in the ECO
+session, removes only the changed nets' wires and lets the detailed router
+start from the rest. Its repair at the 5 ps margin put 243 hold buffers on
+236 endpoints, against 1,899 on 1,889 at 8 ps in the seventh run. The first
+iteration read 6,166 violations (the fifth run's passed 2 million), but its
+first three iterations still ripped up and routed every net, about 17 min
+each on 14 threads, and the route stopped twice on a scan pin without an
+access point (DRT-1231: ``u_merge.gen_clock[10].u_clock.edge_time[0]`` SE,
+``u_local_out.gen_lane[0].u_queue.entry_0[20]`` SI). Each stop removes the
+net's wires and starts the route again. The run was stopped after 1 h 55 min,
+in the third iteration of its third route, to give the machine to the tenth.
+
+The tenth run (commit f795e8c) adds three changes on the extraction, ahead
+of the repair:
+
+* the functional trees: on the extraction of the base route the five means
+  were 510.5 (core0), 528.7, 525.5, 538.9 and 553.8 ps (clk_cfg) at SS,
+  43.2 ps apart. One buffer on the functional input of core0 and one buffer
+  less in the clk_cfg input chain, each a step of 24.6 ps as timed there,
+  give 11.7 ps in the run's own measure;
+* the port registers: every branch below the local output's clock gate
+  (``u_local_out.u_gate_out``, 268 port registers) came 26.1 ps before the
+  port registers' mean; one buffer after the gate brings the earliest port
+  register from -33.3 to -25.9 ps. The latest stays at +39.9 ps, in core0's
+  tree, whose own registers spread over 80 ps;
+* ``pin_access`` before the incremental global route, as the flow runs it
+  before its global route, against the DRT-1231 stops.
+
+A trial on the base route also looked for surplus hold buffers: none of the
+6,530 buffers from the repair after the clock tree has a hold slack that
+exceeds its own largest delay over the corners by 15 ps, so none is taken
+out: most have 10 to 40 ps of hold slack, and the fifteen HB4xp67 cells
+printed in the trial have a largest delay of 74 to 100 ps.
+
+Tenth run: ``eco-f795e8c``
+--------------------------
+
+The repair on the extraction put 38 slew buffers in and 470 hold buffers on
+475 endpoints at the 5 ps margin; the trims above changed five cells.
+Pin access took 218 s. 1,085 nets took new guides, and no DRT-1231 stop
+came: the detailed route, from the base route's wires, came clean in
+1 h 18 min (26,977 violations after the first iteration, 4,147, 2,962, 120,
+13, 1, 1, 0; 30.1 GB at 14 threads). ``make signoff`` then ran for 14 min
+on the built layout (runs/signoff_eco-f795e8c.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - ECO extraction after
+     - sign-off after
+   * - setup, func SS
+     - +1.7 ps
+     - -0.7 ps, 1 endpoint
+     - -0.7 ps, 1 endpoint
+   * - hold, func SS / TT / FF
+     - +9.1 / not timed / -2.1 ps
+     - +1.4 / not timed / -7.9 ps, 2 endpoints
+     - +1.4 / -2.4 / -7.9 ps, 2 endpoints, the same in shift
+   * - slew and capacitance
+     - none over
+     - 3 slew
+     - 3 pins over 320 ps at SS (worst 378.0 ps), no capacitance
+   * - routing, drc, lvs
+     - pass
+     - 0 router violations
+     - pass (the pending rows of the seventh run now fail as stale)
+   * - port registers, sign-off
+     - 36.6 ps
+     - +39.9 / -25.9 ps in the ECO's measure
+     - 41.7 ps against 50 ps
+   * - clock-pin slew at TT
+     - 60.8 ps
+     - not measured
+     - 76.2 ps at ``u_merge.commit_waiting``
+   * - hold buffers (``make hold-buffers``)
+     - 6.53%
+     - not measured
+     - 6.97% (7,000 cells, 700.1 of 10,041.1 um2)
+   * - functional trees / port registers / shift trees (``make clock-balance``, extracted)
+     - 43.2 / 40.2 / 35.2 ps
+     - 11.7 ps / +39.9 ps / not measured
+     - 11.2 / 40.1 / 60.7 ps
+   * - instances without fill
+     - 67,700
+     - 
+     - 68,228
+
+What the reports show:
+
+* Keeping the base route's wires held the clocks: the worst hold after the
+  route is -7.9 ps on two endpoints, against -15.0 ps on 86 after the
+  seventh run's full route. Both are SI pins in ``u_config``, launched at
+  276.9 ps and captured at 334.1 ps at FF; the repair ran before the route
+  and did not see them miss.
+* The setup miss is the enable of ``u_gate_expected`` in link 7, a clock gate
+  at the top of its branch (captured at 401.8 ps against a launch at
+  565.5 ps at SS). The repair stopped short of its 10 ps margin there in the
+  seventh run as well (+3.8 to +7.7 ps), and the trims and the route took
+  the rest.
+* The scan-input hold cells now sit at the first flops, so their outputs
+  pass, but one port buffer drives the whole wire to its cell (378.0 ps at
+  the cell's input). repair_design runs before these cells are added.
+* The functional trees pass (11.2 ps), and the port registers pass at
+  sign-off (41.7 ps) but not the specification's 30 ps: the latest are
+  ``u_local_in`` lane registers in core0's tree, whose own registers spread
+  from 507.5 to 572.2 ps.
+* The shift trees broke: core0 came out at 528.0 ps against 467.3 to
+  474.3 ps for the others. The ECO read core0's shift tree at 436.9 ps, put
+  two buffers on its shift input, and the tree moved by 91.1 ps, where one
+  buffer moved the clk_cfg tree by 23.3 ps. The cause is not yet traced.
+
+Next steps, none yet written: a hold and setup repair after the route in a
+session of its own, on the ECO's database and a fresh extraction, with an
+incremental route; the scan-input hold cells added before repair_design, so
+that their input wires are buffered; the clock-buffer upsizing extended to
+the driver of ``u_merge.commit_waiting``; and the shift measure of core0
+compared with the check's before it trims anything.

@@ -101,6 +101,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off lvs misses 13 M2 shapes in the GDS
      - 10,186.8
      - 69,655
+   * - ``eco-f795e8c``
+     - 12
+     - ECO on the route of ``route-a644eb6``: tree and port-register trims, repair, detailed route from the base route's wires, finish and sign-off
+     - -0.7
+     - -0.7
+     - -7.9 (FF); -2.4 (TT); +1.4 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,041.1
+     - 68,228
 
 Records
 -------
@@ -112,5 +122,6 @@ Records
   sign-off, and the enable fix that its setup misses asked for
   (``runs/route_first.rst``).
 * ``route-a644eb6``: the second routed layout, with the enable fix, the
-  clock trees balanced from the muxes, and ``eco-db2bcb7`` with the six ECO
-  runs before it (``runs/route_second.rst``).
+  clock trees balanced from the muxes, and the ECO runs on it:
+  ``eco-db2bcb7`` with the six before it, and ``eco-f795e8c`` with the two
+  stopped runs before it (``runs/route_second.rst``).

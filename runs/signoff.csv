@@ -4,16 +4,16 @@ etu,bench_local_in_bits_per_cycle,256
 etu,bench_local_out_bits_per_cycle,256
 etu,bench_local_turnaround_cycles,15.5
 etu,bench_token_latency_cycles,8
-etu,cell_area_um2,10186.8
+etu,cell_area_um2,10041.1
 etu,core_area_um2,24248.1
 etu,die_area_um2,24996.2
 etu,excepted_endpoints,84
 etu,exceptions,17
-etu,hold_slack_ns,-0.014976
+etu,hold_slack_ns,-0.007869
 etu,max_delays_ns,1
 etu,period_ns,1
-etu,power_mw,56.3346
-etu,setup_slack_ns,0.012185
+etu,power_mw,56.3564
+etu,setup_slack_ns,-0.000683
 etu,synth_cells,52840
 etu,timed_endpoints,57766
-etu,wire_length_um,532999
+etu,wire_length_um,531715

@@ -13,48 +13,50 @@ memory BIST.
 
 ![Routed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**The design is not signed off.** Run `eco-db2bcb7` is the routed layout
+**The design is not signed off.** Run `eco-f795e8c` is the routed layout
 at full size with GDS after the ECO stage: the route of run `route-a644eb6`
-repaired and routed again by the ECO of commit db2bcb7. `make signoff` on it
-gives SIGNOFF FAIL: 22 groups pass, setup is met in both modes (+12.2 ps at
-SS), and hold (-15.0 ps), clocks, electrical, routing, drc and lvs miss.
-Before the ECO the same route missed only hold (-2.1 ps at FF, -46.6 ps at
-the scan inputs in shift) and one clock pin's slew (runs/route_second.rst).
-Every miss stands in `signoff/pending`.
+repaired and routed by the ECO of commit f795e8c, which keeps the base
+route's wires. `make signoff` on it gives SIGNOFF FAIL: 22 groups pass, and
+routing, drc and lvs now pass too (they fail only because their pending rows
+from the previous run must go). Open are setup by 0.7 ps on one endpoint,
+hold by 7.9 ps at FF on two, one clock pin's slew and three pins' slew; of
+the project's checks only clock-balance misses, in shift (60.7 ps) and at
+the port registers (40.1 ps against 30 ps). Every miss stands in
+`signoff/pending`, and runs/route_second.rst has the record.
 
 ## Targets and results
 
 The layout, sign-off and project-check figures come from `make signoff`
-on run `eco-db2bcb7` (commit db2bcb7, sign-off recorded in
+on run `eco-f795e8c` (commit f795e8c, sign-off recorded in
 `runs/signoff.csv`), unless the row names the route before the ECO
 (`route-a644eb6`, flow of commit a644eb6). The bench, coverage and mutant
 figures come from `make function` on commit 8e57cd1.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +12.2 ps (+1.7 ps before the ECO) | sign-off timing | met |
-| hold, func | slack 0 or more | SS -15.0 ps, FF -11.3 ps, up to 86 of 28,003 endpoints in `u_local_in` | sign-off timing | missed |
-| setup and hold, shift | slack 0 or more | setup +213.6 ps; hold -15.0 ps at SS on the same functional paths; scan inputs met | sign-off timing | hold missed |
-| slew and capacitance | 320 ps, Liberty caps | 14 scan-in pins up to 487.3 ps; one hold cell at 24.5 fF against 23.0 fF (none before the ECO) | sign-off electrical | missed |
+| setup at SS, func, 5% OCV | slack 0 or more | -0.7 ps on 1 of 28,022 endpoints, a clock-gate enable in link 7 (+1.7 ps before the ECO) | sign-off timing | missed |
+| hold, func | slack 0 or more | FF -7.9 ps, TT -2.4 ps, on 2 SI pins in `u_config`; SS +1.4 ps | sign-off timing | missed |
+| setup and hold, shift | slack 0 or more | setup +268.0 ps; hold -7.9 ps at FF on the same 2 SI pins; scan inputs met | sign-off timing | hold missed |
+| slew and capacitance | 320 ps, Liberty caps | 3 pins up to 378.0 ps, one at a scan-input hold cell's input; capacitance met | sign-off electrical | missed |
 | port buffers | every port | all 1,768 ports buffered | sign-off electrical | met |
-| routing rules | no marker | 22,198 M2 min-area and corner-spacing markers, patches dropped by the ECO (passed before it) | sign-off routing | missed |
-| DRC | no class beyond a stock block's | M2.S.6, M3.S.6, V1.M2.EN.2; 13 shapes missing from the GDS (passed before the ECO) | sign-off drc | missed |
-| LVS | connectivity | 13 M2 shapes missing from the GDS (passed before the ECO) | sign-off lvs | missed |
-| static IR drop, sign-off | 2.4% at 1.0 times | 2.18% (15.3 mV), fed at the bump array | sign-off ir | met, estimate |
+| routing rules | no marker | 6 of 7 items pass; the seventh is the stale pending row | sign-off routing | met |
+| DRC | no class beyond a stock block's | 0 violations beyond the stock classes (55 of 275 windows); the fourth item is the stale pending row | sign-off drc | met |
+| LVS | connectivity | 7 of 8 items pass; the eighth is the stale pending row | sign-off lvs | met |
+| static IR drop, sign-off | 2.4% at 1.0 times | 2.19% (15.3 mV), fed at the bump array | sign-off ir | met, estimate |
 | static IR drop, func | 3% at 1.25 times | VDD 1.30%, VSS 1.45%, 50.1 mW counted (runs/ir_func_map.png) | `make ir-func` | met, estimate |
-| static IR drop, shift | 3% at 1.25 times | VDD 1.12%, VSS 1.26%, 46.2 mW counted (runs/ir_shift_map.png) | `make ir-shift` | met, estimate |
+| static IR drop, shift | 3% at 1.25 times | VDD 1.11%, VSS 1.26%, 46.1 mW counted (runs/ir_shift_map.png) | `make ir-shift` | met, estimate |
 | die area | at most 25,000 um2 | 24,996.2 um2 | sign-off goals | met |
 | utilization at the floorplan | 52% | 52.06% | `make flow-check` | met |
 | SLVT cells | at most 35% | 0% | `make slvt-share` | met |
-| hold buffers | under 8% of cell area | 8.30% (8,429 cells, 846.0 of 10,186.8 um2); 6.53% before the ECO | `make hold-buffers` | missed |
+| hold buffers | under 8% of cell area | 6.97% (7,000 cells, 700.1 of 10,041.1 um2); 6.53% before the ECO | `make hold-buffers` | met |
 | scan chains | within 5% | 16 chains of 842 and 843 flops | flow-check | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,972 bits | `make scan-sim` | met |
 | capture, BIST, four-state, final netlist | as the reference | capture 13,486 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
-| capture-mode timing | gate enables met | +143.8 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 48.5 ps, shift 9.3 ps (extracted) | `make clock-balance` | missed in func |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 48.0 ps (extracted); sign-off 54.8 ps (36.6 ps before the ECO) | `make clock-balance`, sign-off clocks | missed |
-| clock-pin slew | at most 60 ps at TT | 79.3 ps on one pin (60.8 ps before the ECO) | sign-off clocks | missed |
-| sign-off verdict | SIGNOFF PASS | FAIL: 22 groups pass; routing, drc, lvs and electrical fail; slack and clocks open | `make signoff` | open |
+| capture-mode timing | gate enables met | +143.0 ps | `make capture-timing` | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 11.2 ps, shift 60.7 ps (extracted) | `make clock-balance` | missed in shift |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 40.1 ps (extracted); sign-off 41.7 ps | `make clock-balance`, sign-off clocks | met at sign-off, missed against 30 ps |
+| clock-pin slew | at most 60 ps at TT | 76.2 ps on one pin, `u_merge.commit_waiting` (60.8 ps before the ECO) | sign-off clocks | missed |
+| sign-off verdict | SIGNOFF PASS | FAIL: 22 groups pass; slack, clocks and electrical open; routing, drc and lvs fail only on their stale pending rows | `make signoff` | open |
 | global route overflow | 0 | 0 | route-a644eb6 | met |
 | setup after the clock tree | +20 ps at SS | +24.6 ps | route-a644eb6 | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
@@ -64,12 +66,12 @@ figures come from `make function` on commit 8e57cd1.
 | bench runs | all pass | 10 of 10 | `make function` | met |
 | coverage | 90% of lines and branches | 100% and 100% | `make function` | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` | met |
-| instances | about 49,000 synthesized (the plan, corrected) | 49,048 synthesized cells, buffers and ties aside; 69,655 placed without fill (67,700 before the ECO) | sign-off size, eco-db2bcb7 | met; breakdown in the specification, Size |
+| instances | about 49,000 synthesized (the plan, corrected) | 49,048 synthesized cells, buffers and ties aside; 68,228 placed without fill (67,700 before the ECO) | sign-off size, eco-f795e8c | met; breakdown in the specification, Size |
 
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `eco-db2bcb7`, and the hand-off views were built from it and checked
+run `eco-f795e8c`, and the hand-off views were built from it and checked
 (`make views-check`). `make gatesim-selftest` on that netlist shows the BIST
 failing on planted stuck macros.
 
@@ -80,18 +82,18 @@ pipeline models; the full RTL at 12 design clocks; the testbench with ten
 passing runs, 100% line and branch coverage and the mutant bars; constraints
 by mode; the flow from synthesis to GDS with scan insertion, clock trees
 balanced from their muxes in both modes, routing, fill and a scripted ECO
-stage; setup in both modes; IR drop in both modes with maps; the scan,
+stage; routing, DRC and LVS of the final layout; the hold-buffer share and
+the functional trees' balance; IR drop in both modes with maps; the scan,
 capture, BIST and four-state simulations of the final netlist; the hand-off
-views; `make signoff` as one command (16 minutes on the built layout).
+views; `make signoff` as one command (14 minutes on the built layout).
 
-Open, each in `signoff/pending`: the ECO's layout misses hold by 15.0 ps,
-the hold-buffer share (8.30%), the port registers' and one clock pin's
-limits, the slew at 14 scan-in pins, and routing, drc and lvs, where the ECO
-wrote its database after an extraction that drops the router's patches. The
-functional trees are 48.5 ps apart with extracted parasitics. The record of
-the seven ECO runs and the fixes that follow is in runs/route_second.rst.
-`make signoff` has not yet been run from a clean checkout, and no release
-has been made.
+Open, each in `signoff/pending`: setup by 0.7 ps on one clock-gate enable
+and hold by 7.9 ps on two SI pins, both after the ECO's route; slew at one
+clock pin and three other pins; and clock-balance in shift (60.7 ps, core0's
+shift tree) and at the port registers against 30 ps (40.1 ps; sign-off's
+50 ps is met). The record of the ten ECO runs and the next steps is in
+runs/route_second.rst. `make signoff` has not yet been run from a clean
+checkout, and no release has been made.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. The enable fix of commit
@@ -112,7 +114,7 @@ KLayout and, outside CI, rumur from Debian's packages for `make model`.
 | `make function` | `signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants` |
 | `make bench`, `make bench-selftest` | the testbench on Verilator without the sign-off command, and its planted faults |
 | `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow to each stage, under `build/flow/` |
-| `make signoff` | the flow to GDS, then the whole sign-off command (`--record`, into `runs/signoff.csv`) beside every check below, with a summary in `build/signoff/summary.txt` and the commit, thread counts and wall time in `build/signoff/run.txt` |
+| `make signoff` | the flow to GDS (`SIGNOFF_FLOW`, empty for the layout as built), then the whole sign-off command (`--record`, into `runs/signoff.csv`) beside every check below, with a summary in `build/signoff/summary.txt` and the commit, thread counts and wall time in `build/signoff/run.txt` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make ir-func`, `make ir-shift`, `make slvt-share`, `make hold-buffers`, `make clock-balance`, `make capture-timing` | the project's own target checks on the newest database |
 | `make scan-sim`, `make capture-sim`, `make bist-sim`, `make four-state` | simulations of the final netlist |
@@ -125,7 +127,9 @@ Each check has a self-test that must see it fail on a bad input
 `views-selftest`, `flow-check-selftest`). `build/` may be a link to a folder
 elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 2 h 50 min and 27 GB on 8 threads in run
-`route-a644eb6`, and the ECO's full route 1 h 33 min and 30 GB on 14.
+`route-a644eb6`, and the ECO's route from its wires 1 h 18 min and 30 GB
+on 14 in run `eco-f795e8c`. `make signoff SIGNOFF_FLOW=` signs off the
+layout as built, without asking whether the flow's inputs changed.
 
 ## Documents
 
