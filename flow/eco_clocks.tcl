@@ -99,20 +99,28 @@ proc etu_shift_pin {mux} {
   return [etu_clock_input $mux scan_clk*]
 }
 
-proc etu_shift_delay {load count prefix} {
+# Puts count buffers at a pin, between a load pin and its net or between a
+# driver pin and its net.
+proc etu_delay_buffers {pin count prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign [[$load getInst] getLocation] x y
+  set at_driver [$pin isOutputSignal]
+  lassign [[$pin getInst] getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     set name ${prefix}_[llength [$block getInsts]]
-    set net [$load getNet]
+    set net [$pin getNet]
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    $load disconnect
-    $load connect $output
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    set new [odb::dbNet_create $block $name[expr {$at_driver ? "_in" : "_out"}]]
+    $new setSigType CLOCK
+    $pin disconnect
+    $pin connect $new
+    if {$at_driver} {
+      [$buffer findITerm A] connect $new
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
@@ -144,7 +152,7 @@ proc etu_shift_balance {reestimate} {
     set gap [expr {$latest - [dict get $means $name]}]
     if {$gap <= 12.0} continue
     set count [expr {max(1, round($gap / 25.0))}]
-    etu_shift_delay [etu_shift_pin $mux] $count clkdelay_${name}_trim
+    etu_delay_buffers [etu_shift_pin $mux] $count clkdelay_${name}_trim
     incr added $count
   }
   if {$added > 0 && $reestimate} {
@@ -283,7 +291,7 @@ proc etu_func_balance {} {
   set edits 0
   dict for {name count} $counts {
     if {$count > 0} {
-      etu_shift_delay [etu_clock_input u_clock_mux_${name}.u_cell [dict get {core0 clk_core core1 clk_core core2 clk_core core3 clk_core cfg clk_cfg} $name]] \
+      etu_delay_buffers [etu_clock_input u_clock_mux_${name}.u_cell [dict get {core0 clk_core core1 clk_core core2 clk_core core3 clk_core cfg clk_cfg} $name]] \
         $count clkdelay_${name}_func
     } elseif {$count < 0} {
       foreach inst [lrange [etu_cfg_chain] 0 [expr {-$count - 1}]] {
@@ -397,7 +405,7 @@ proc etu_port_balance {clock patterns} {
     if {$offset >= -20.0} continue
     set count [expr {max(1, round(-$offset / $step))}]
     set output [[[ord::get_db_block] findInst $name] findITerm GCLK]
-    etu_delay_output $output $count clkdelay_port
+    etu_delay_buffers $output $count clkdelay_port
     puts [format "eco_clocks: gate %s: %d port registers %.1f ps early, %d buffers" \
       $name [llength $offsets] $offset $count]
     incr added $count
@@ -408,25 +416,6 @@ proc etu_port_balance {clock patterns} {
   return $added
 }
 
-# Puts count buffers between a driver pin and its net, at the driver.
-proc etu_delay_output {driver count prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  lassign [[$driver getInst] getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set name ${prefix}_[llength [$block getInsts]]
-    set net [$driver getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set input [odb::dbNet_create $block ${name}_in]
-    $input setSigType CLOCK
-    $driver disconnect
-    $driver connect $input
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
 
 # Clock slew
 #
