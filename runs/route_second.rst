@@ -366,6 +366,9 @@ What the reports show:
 Next steps, none yet written: a hold and setup repair after the route in a
 session of its own, on the ECO's database and a fresh extraction, with an
 incremental route; the scan-input hold cells added before repair_design, so
-that their input wires are buffered; the clock-buffer upsizing extended to
-the driver of ``u_merge.commit_waiting``; and the shift measure of core0
-compared with the check's before it trims anything.
+that their input wires are buffered; a look at the leaf net of
+``u_merge.commit_waiting``, whose clock-pin slew rose from 60.8 ps to
+76.2 ps at TT after the ECO upsized its driver
+(``clkbuf_1_1__f_clk_group2_regs``, BUFx8 to BUFx12f) and routed the net
+again; and the shift measure of core0 compared with the check's before it
+trims anything.
