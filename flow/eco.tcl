@@ -187,23 +187,6 @@ puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 puts "eco: [etu_func_balance] buffers added or removed on the functional clock inputs"
 puts "eco: [etu_port_balance clk_core {link* local_* cfg_*}] buffers after early clock gates"
 
-# repair
-# The repair runs on the extraction, before any edit that adds nets. Reading
-# the extraction again after such edits stopped repair_design with EST-0104,
-# and a repair on placement estimates after the port-register trims passed
-# at +5 ps but read -47.3 ps of setup and -19.6 ps of hold once routed and
-# extracted. The setup margin also covers the change that the route of the
-# changed nets below brings.
-set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
-set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
-eco_step repair_design_helper
-eco_step repair_timing_helper
-
-# shift trees
-# The scan clocks pass only the shift inputs of the muxes, so these buffers
-# leave functional timing as repaired.
-puts "eco: [etu_shift_balance 1] buffers on the shift inputs"
-
 # scan inputs in shift
 # The flow's constraints hold scan_in still in func and so leave it without
 # hold checks, and no repair sees the shift-mode hold from each scan_in pin
@@ -239,13 +222,35 @@ foreach bterm [$block getBTerms] {
   [$cell findITerm Y] connect $output
 
   # At the port buffer the HB4xp67 drove the whole wire to the first flop
-  # (487 ps of slew at SS), so it goes beside the flop.
+  # (487 ps of slew at SS), so it goes beside the flop. Added after the
+  # repair, the wire from the port buffer to it read 378.0 ps at SS in run
+  # eco-f795e8c, so it is now added ahead of the repair, for repair_design
+  # to buffer that wire. The wire keeps the name and the extraction of the
+  # net it was; whether repair_design reads its slew from them has not yet
+  # been seen in a run.
   lassign [$sink getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   incr scan_delays
 }
 puts "eco: $scan_delays scan inputs delayed for shift hold"
+
+# repair
+# The repair runs on the extraction as read once; the nets added above have
+# none. Reading the extraction again after such edits stopped repair_design
+# with EST-0104, and a repair on placement estimates after the port-register
+# trims passed at +5 ps but read -47.3 ps of setup and -19.6 ps of hold once
+# routed and extracted. The setup margin also covers the change that the route of the
+# changed nets below brings.
+set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
+eco_step repair_design_helper
+eco_step repair_timing_helper
+
+# shift trees
+# The scan clocks pass only the shift inputs of the muxes, so these buffers
+# leave functional timing as repaired.
+puts "eco: [etu_shift_balance 1] buffers on the shift inputs"
 
 # legalisation of new and resized cells
 set locked {}

@@ -363,10 +363,11 @@ What the reports show:
   two buffers on its shift input, and the tree moved by 91.1 ps, where one
   buffer moved the clk_cfg tree by 23.3 ps. The cause is not yet traced.
 
-Next steps, none yet written: a hold and setup repair after the route in a
-session of its own, on the ECO's database and a fresh extraction, with an
-incremental route; the scan-input hold cells added before repair_design, so
-that their input wires are buffered; a look at the leaf net of
+The ECO as committed after this record adds the scan-input hold cells
+before the repair, so that repair_design can buffer their input wires; it
+has not been run. Next steps, not yet written: a hold and setup repair after
+the route in a session of its own, on the ECO's database and a fresh
+extraction, with an incremental route; a look at the leaf net of
 ``u_merge.commit_waiting``, whose clock-pin slew rose from 60.8 ps to
 76.2 ps at TT after the ECO upsized its driver
 (``clkbuf_1_1__f_clk_group2_regs``, BUFx8 to BUFx12f) and routed the net
