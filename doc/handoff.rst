@@ -3,7 +3,7 @@ Hand-off views
 
 The ETU is handed to chip integration as one hardened block, ``etu``, with the
 views below. Every view is written from one routed database, by default the
-flow's ``build/flow/results/asap7/etu/base/6_final.odb``, into
+flow's ``build/flow/results/asap7/etu/eco/6_final.odb``, into
 ``build/views``. The views therefore describe the layout of exactly that run,
 and the Liberty files name it in their ``comment`` attribute together with
 the source of their parasitics.
@@ -84,7 +84,7 @@ Making the views
    * - make variable
      - default
    * - ``FINAL_DB``
-     - ``build/flow/results/asap7/etu/base/6_final.odb``
+     - ``build/flow/results/asap7/etu/eco/6_final.odb``
    * - ``FINAL_GDS``
      - ``6_final.gds`` beside ``FINAL_DB``, unless given on the command line
    * - ``VIEWS_DIR``

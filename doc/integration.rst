@@ -7,9 +7,9 @@ its long edge to the north. The rules below must be kept by the chip around
 it. The step protocol is free of deadlock and loses no token or credit only
 under these rules.
 
-Figures marked with run ``route-c188119`` come from the first routed layout,
-and those marked ``eco-f795e8c`` from the layout after the ECO stage, which
-is not signed off (README). Both will be replaced by those of the final run.
+Figures marked with run ``release-9cc91f3`` come from the layout of release
+1.0, which is not signed off (README, release notes), and those marked
+``route-c188119`` from the first routed layout.
 
 Clocks
 ------
@@ -50,9 +50,9 @@ its mux by a buffer chain so that it reaches the mux together with
 mux so that all five trees take the same time from their muxes. The top must
 therefore deliver both pins with the same arrival and build no offset between
 them. The insertion delay that the top's tree must balance against is given on
-the clock pins of the timing models. On run ``route-c188119`` the project's
-``make clock-balance`` measured the five trees within 19.9 ps of each other
-at SS in func, against its limit of 20 ps.
+the clock pins of the timing models. On run ``release-9cc91f3`` the
+project's ``make clock-balance`` measured the five trees within 11.1 ps of
+each other at SS in func, against its limit of 20 ps.
 
 Port timing
 -----------
@@ -198,7 +198,7 @@ check feeds each rail at its own bumps, each taken on the M9 strap of its net
 nearest the bump centre, within the bump's 16 um pad.
 
 The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
-1.0 times. The figures of run ``eco-f795e8c`` are:
+1.0 times. The figures of run ``release-9cc91f3`` are:
 
 .. list-table::
    :header-rows: 1
@@ -335,10 +335,10 @@ capture then runs as follows:
 
 The capture is timed as functional mode. The capture control's gate enables
 are timed by the project's capture-mode check (``make capture-timing``),
-which gave +98.8 ps of setup at SS on run ``route-c188119``. The settling of
-``scan_en`` within the eight cycles is not timed. On that run sign-off found
-the shift enable at up to 373 ps of slew at some clock gate pins, against a
-limit of 320 ps.
+which gave +142.6 ps of setup at SS on run ``release-9cc91f3``. The settling
+of ``scan_en`` within the eight cycles is not timed. On that run sign-off's
+slew check finds no clock-gate pin over its limit of 320 ps; the first
+routed layout had the shift enable at up to 373 ps there.
 
 BIST
 ~~~~
@@ -357,7 +357,7 @@ with a core reset of every unit except the test controller. The result is
 read from ``BIST_STATUS`` (``busy``, ``done``, ``fail`` and the failing
 macros) or from the pins ``test_bist_done`` and ``test_bist_fail``, which hold
 it until the next start or core reset. ``test_bist_fail`` is valid while
-``test_bist_done`` is high. On run ``route-c188119`` BIST ended after 3,856
+``test_bist_done`` is high. On run ``release-9cc91f3`` BIST ended after 3,856
 cycles from ``BIST_CONTROL`` and 3,854 from the pin, with ``BIST_STATUS`` at
 0x2. Before and after BIST the system must follow the BIST sequence below.
 

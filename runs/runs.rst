@@ -111,6 +111,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc and lvs pass
      - 10,041.1
      - 68,228
+   * - ``release-9cc91f3``
+     - 12
+     - ``make signoff`` from a clean checkout on 14 threads: the whole flow with the ECO stage, sign-off and every project check (the base route equals ``route-a644eb6``)
+     - +5.5
+     - 0
+     - -5.9 (FF); -0.4 (TT); +3.4 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,041.1
+     - 68,228
 
 Records
 -------
@@ -125,3 +135,6 @@ Records
   clock trees balanced from the muxes, and the ECO runs on it:
   ``eco-db2bcb7`` with the six before it, and ``eco-f795e8c`` with the two
   stopped runs before it (``runs/route_second.rst``).
+* ``release-9cc91f3``: ``make signoff`` from a clean checkout, the release
+  verdict, and what the ECO's layout shows of the open items
+  (``runs/release.rst``).

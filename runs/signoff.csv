@@ -9,11 +9,11 @@ etu,core_area_um2,24248.1
 etu,die_area_um2,24996.2
 etu,excepted_endpoints,84
 etu,exceptions,17
-etu,hold_slack_ns,-0.007869
+etu,hold_slack_ns,-0.00588
 etu,max_delays_ns,1
 etu,period_ns,1
-etu,power_mw,56.3564
-etu,setup_slack_ns,-0.000683
+etu,power_mw,56.3546
+etu,setup_slack_ns,0.005538
 etu,synth_cells,52840
 etu,timed_endpoints,57766
-etu,wire_length_um,531715
+etu,wire_length_um,531706

@@ -1,0 +1,200 @@
+Release run
+===========
+
+Run ``release-9cc91f3`` is ``make signoff`` from a clean checkout of commit
+9cc91f3 with ``build/`` empty, the whole flow and the whole sign-off in one
+command, followed by ``signoff run signoff/etu.toml --release``.
+
+How it was run
+--------------
+
+The checkout was a fresh ``git clone`` of the repository into a folder of
+its own, and the command ran with an empty environment apart from ``PATH``,
+``FLOW_HOME`` and ``PYTHON_EXE``, and an empty ``HOME``::
+
+    make signoff FLOW_THREADS=14
+
+``FLOW_THREADS`` is the flow's thread count, pinned at 14 for this run; the
+ECO's detailed route runs on its own pinned 14 (``ETU_ECO_ROUTE_THREADS``),
+the sign-off command on 8 and the project's checks two at a time on 3 each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 09:03:47
+     -
+   * - synthesis
+     - 09:04:53
+     - 1 min
+   * - floorplan, scan insertion, placement
+     - 09:11:10
+     - 6 min
+   * - clock trees
+     - 09:17:34
+     - 6 min
+   * - global route
+     - 09:25:41
+     - 8 min
+   * - detailed route and fill (29.4 GB peak)
+     - 11:13:38
+     - 1 h 48 min
+   * - ECO: extraction, edits, repair and detailed route (89.5 min, 30.2 GB
+       peak)
+     - 12:49:45
+     - 1 h 36 min
+   * - finish and GDS
+     - 12:54
+     - 4 min
+   * - sign-off command and the project's checks, side by side
+     - 13:09:01
+     - 15 min
+
+The whole command took 245 minutes, 230 of them in the flow
+(``runs/signoff_release-9cc91f3.txt``).
+
+The base route of this run gave the same figures as run ``route-a644eb6``,
+which was routed on 8 threads: the ECO read setup +1.7 ps at SS and hold
+-2.1 ps at FF on 8 endpoints before its edits, the same five functional and
+five shift tree means, and the same 1,085 nets to route again for 543 new,
+resized or moved cells. The ECO differs from the one of run
+``eco-f795e8c`` only in adding the 16 scan-input hold cells ahead of the
+repair (commit 9cc91f3).
+
+Results
+-------
+
+``make signoff`` gave SIGNOFF OPEN: 24 groups pass, and slack, clocks and
+electrical fail only on items that ``signoff/pending`` lists. Against run
+``eco-f795e8c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco-f795e8c``
+     - ``release-9cc91f3``
+   * - setup at SS (func; shift)
+     - -0.7 ps; +268.0 ps
+     - +5.5 ps; +265.8 ps
+   * - hold at FF, TT, SS (func and shift alike)
+     - -7.9, -2.4, +1.4 ps
+     - -5.9, -0.4, +3.4 ps (2 endpoints at FF, 1 at TT)
+   * - slew over 320 ps at SS
+     - 3 pins, worst 378.0 ps
+     - 3 pins, worst 345.8 ps (``eco_scan_hold_67709/A``)
+   * - clock-pin slew at TT
+     - 76.2 ps
+     - 73.6 ps (``u_merge.commit_waiting``)
+   * - port registers of clk_core, sign-off
+     - 41.7 ps
+     - 41.4 ps against 50 ps
+   * - routing, drc, lvs
+     - pass
+     - pass
+   * - sign-off IR
+     - 2.19%
+     - 2.19% (15.3 mV) against 2.4%
+   * - ``make ir-func``, ``make ir-shift`` at 1.25 times
+     - 1.45%, 1.26%
+     - 1.45%, 1.26% (50.1 and 46.1 mW counted)
+   * - ``make hold-buffers``
+     - 6.97%
+     - 6.97% (7,000 cells, 700.1 of 10,041.1 um2)
+   * - ``make clock-balance``: functional trees / port registers / shift
+       trees
+     - 11.2 / 40.1 / 60.7 ps
+     - 11.1 / 39.5 / 59.0 ps
+   * - ``make capture-timing``
+     - +143.0 ps
+     - +142.6 ps
+   * - scan, capture, BIST, four-state simulations of the final netlist
+     - pass
+     - pass
+   * - hand-off views and their check
+     - pass
+     - pass
+   * - instances without fill
+     - 68,228
+     - 68,228
+
+Sign-off's ``lock`` group reads N/A here, since the clean checkout has no
+locked copy beside it to compare with; ``make function`` in the working
+copy runs it. The worst paths, the clock-tree summary and the IR excerpts
+are in ``runs/paths_release-9cc91f3.txt``,
+``runs/clock_tree_release-9cc91f3.txt`` and ``runs/ir_release-9cc91f3.txt``;
+the final-netlist simulations in ``runs/gatesim_release-9cc91f3.txt``.
+
+Release verdict
+---------------
+
+``signoff run signoff/etu.toml --release -j 8`` then ran on the same
+checkout and layout, with its own output folder, and ended at 13:36 UTC with
+exit status 1: SIGNOFF FAIL, 25 groups pass (the ``record`` group among
+them), and slack, clocks and electrical fail on the same items that
+``make signoff`` showed as open, since the release bars allow no open item.
+The verdict lines are in ``runs/signoff_release-9cc91f3.txt``. The tag
+``v1.0`` is on commit 9cc91f3, which the run used.
+
+What the layout of run eco-f795e8c shows
+-----------------------------------------
+
+The release's base route and ECO edits match run ``eco-f795e8c``, so the
+causes below, read on that run's layout with sign-off's extracted
+parasitics and OpenSTA, stand for the release as well. None of them has a
+fix in the release.
+
+* The ECO's detailed route moves wires that it was not asked to move. Of
+  the 64,849 signal nets in both layouts, 24,427 changed their routed
+  length by more than 2%, 1,161 clock nets among them, against 1,085 nets
+  that the ECO unrouted. ``global_route -end_incremental``, run after
+  ``pin_access``, takes the wires off every net, and the detailed router
+  then routes the whole design from its guides (track assignment of all
+  wires, 78 minutes). The skews that the repair saw before the route
+  therefore shift afterwards.
+* The hold miss at FF (-7.9 ps, ``u_config.gen_clock[5].enable`` to the SI
+  pin of ``u_config.gen_clock[3].high_lo[28]``) has no cell between the
+  launching QN and the SI pin. The launch comes at 276.9 ps through the
+  register tree of phase 3; the capture at 334.1 ps through that phase's
+  tree, the gate ``u_config.gen_clock[3].u_gate_high_lo`` and its own tree,
+  with 21.0 ps of reconvergence credit. The ECO upsized a buffer on each of
+  the two branches (``clkbuf_1_0_0_clk_group3``, BUFx12f to BUFx16f, and
+  ``clkbuf_2_2__f_clk_group3_regs``, BUFx8 to BUFx12f) and routed both nets
+  again after its repair had read the path as met. At FF, 93 endpoints have
+  0 to 5 ps of hold slack and 8,623 have 5 to 20 ps (6,604 of them SI pins),
+  so a wider margin for the repair would need thousands of hold buffers
+  against the 8% bar.
+* The clock-pin slew at ``u_merge.commit_waiting`` (76.2 ps at TT) comes
+  from its wire, not its driver: ``clkbuf_1_1__f_clk_group2_regs`` drives
+  seven pins with 19.5 ps of slew at its output, and the slew reaches
+  75.1 ps with 22.1 ps of wire delay at this far pin. The ECO upsized the
+  driver (BUFx8 to BUFx12f), which cannot mend a wire.
+* Core0's shift tree: each BUFx4 that the ECO puts on a shift input adds
+  about 37 to 40 ps at SS, where the ECO's rule counts 25 ps a buffer (two
+  for a gap of 37.5 ps). Its own estimate after the edit (518.4 ps, placement
+  parasitics) agreed with the check's 528.0 ps to within 10 ps. Before its
+  edits the ECO read core0's shift tree 20.1 ps earlier than the check read
+  the base layout (436.9 against 457.0 ps), while its functional reading of
+  the same tree agreed with the check's to 1.4 ps; the ECO's shift clocks
+  are made on the scan clock ports without the shift constraints' input
+  conditions, which may explain it, but this is not traced. The step of a
+  buffer should be measured, as the functional balance does, not
+  assumed.
+
+Next steps, not yet written
+---------------------------
+
+* A detailed route that keeps the wires of every net it is not asked to
+  route: each kept net held as a special net with its shapes as special
+  wires, only the changed nets routed, and the wires given back after. A
+  trial on the flow's small example design (not part of this repository)
+  routed 115 changed nets beside 345 held ones, but left 16 spacing
+  violations between routed nets that two passes did not clear; it needs
+  more work before it can replace the ECO's route.
+* With such a route, a second repair round after the first, on a fresh
+  extraction, for the few endpoints that the route moves.
+* The shift balance with a measured step, and clock slew repaired at the
+  far sinks of a leaf net rather than at its driver.
