@@ -250,7 +250,7 @@ eco_step repair_timing_helper
 # shift trees
 # The scan clocks pass only the shift inputs of the muxes, so these buffers
 # leave functional timing as repaired.
-puts "eco: [etu_shift_balance 1] buffers on the shift inputs"
+puts "eco: [etu_shift_balance] buffers on the shift inputs"
 
 # legalisation of new and resized cells
 set locked {}

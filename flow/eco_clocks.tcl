@@ -5,9 +5,10 @@
 # are not: on the first layout built so, the clk_cfg tree came 23 ps before
 # the phase-3 tree on the same scan_clk3, and the five trees spread over
 # 42 ps at SS in shift. Here each scan clock is made a clock for the
-# measurement only, and every tree that is more than 12 ps earlier than the
-# latest gets buffers on its shift input, one for each 25 ps. Functional
-# timing is not changed, because the scan clocks pass only the shift inputs.
+# measurement only, and the earliest tree takes buffers on its shift input
+# one at a time while each one narrows the spread (etu_shift_balance).
+# Functional timing is not changed, because the scan clocks pass only the
+# shift inputs.
 
 source /opt/signoff/sdc.tcl
 
@@ -101,11 +102,15 @@ proc etu_shift_pin {mux} {
 
 # Puts count buffers at a pin, between a load pin and its net or between a
 # driver pin and its net.
-proc etu_delay_buffers {pin count prefix} {
+proc etu_delay_buffers {pin count prefix {cell BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco_clocks: no cell $cell"
+  }
   set at_driver [$pin isOutputSignal]
   lassign [[$pin getInst] getLocation] x y
+  set created {}
   for {set index 0} {$index < $count} {incr index} {
     set name ${prefix}_[llength [$block getInsts]]
     set net [$pin getNet]
@@ -123,7 +128,9 @@ proc etu_delay_buffers {pin count prefix} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend created $buffer
   }
+  return $created
 }
 
 proc etu_shift_report {label} {
@@ -139,31 +146,114 @@ proc etu_shift_report {label} {
   return $means
 }
 
-proc etu_shift_balance {reestimate} {
+# Removes a buffer that etu_delay_buffers put at a load pin.
+proc etu_remove_load_buffer {buffer} {
+  set block [ord::get_db_block]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Shift trees
+#
+# The trees are read on placement estimates. On the extraction as the repair
+# leaves it, core0's shift tree read 436.9 ps in run eco-f795e8c, 20.1 ps
+# earlier than the check's extracted reading of the base layout (457.0 ps);
+# the nets of the three core0 clock buffers that the ECO resizes for slew
+# just before may have lost their parasitics, which is not traced. On
+# placement estimates, after the same edits, the five means came within
+# 1.2 ps of the check's readings of the base layout (455.8 ps for core0). In run eco-f795e8c a BUFx4 on core0's shift input
+# added 37.6 ps, against the 25 ps that a fixed step assumed, and two left
+# core0 59 ps behind the others. So the earliest tree that is still open
+# tries one cell of each size on its shift input, each read in place, and
+# the one that lowers the cost most stays if it lowers it by 2 ps or more;
+# otherwise the tree is closed. The cost is the spread plus the mean gap to
+# the latest tree, so that raising one of several early trees counts,
+# although the spread falls only once all of them are raised.
+set ::etu_shift_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+proc etu_shift_balance {} {
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     create_clock -name shift_$port -period 5000 [get_ports $port]
     set_propagated_clock [get_clocks shift_$port]
   }
   sta::worst_slack_cmd max
+  etu_shift_report extracted
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
   set means [etu_shift_report before]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
-  foreach {name mux clock} $::etu_shift_trees {
-    set gap [expr {$latest - [dict get $means $name]}]
-    if {$gap <= 12.0} continue
-    set count [expr {max(1, round($gap / 25.0))}]
-    etu_delay_buffers [etu_shift_pin $mux] $count clkdelay_${name}_trim
-    incr added $count
-  }
-  if {$added > 0 && $reestimate} {
+  set closed {}
+  for {set round 0} {$round < 8} {incr round} {
+    set spread [etu_spread $means]
+    if {$spread <= 12.0} break
+    set earliest ""
+    dict for {name mean} $means {
+      if {$name in $closed} continue
+      if {$earliest eq "" || $mean < [dict get $means $earliest]} {
+        set earliest $name
+      }
+    }
+    if {$earliest eq ""} break
+    foreach {name mux clock} $::etu_shift_trees {
+      if {$name eq $earliest} break
+    }
+    set best ""
+    foreach cell $::etu_shift_cells {
+      set buffer [etu_delay_buffers [etu_shift_pin $mux] 1 clkdelay_${earliest}_trim $cell]
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set trial [etu_shift_report "trial $earliest $cell"]
+      set gain [expr {[etu_shift_cost $means] - [etu_shift_cost $trial]}]
+      puts [format "eco_clocks: %s with %s: %.1f ps later, spread %.1f to %.1f ps, cost %.1f to %.1f ps" \
+        $earliest $cell [expr {[dict get $trial $earliest] - [dict get $means $earliest]}] \
+        $spread [etu_spread $trial] [etu_shift_cost $means] [etu_shift_cost $trial]]
+      etu_remove_load_buffer $buffer
+      if {$gain >= 2.0 && ($best eq "" || $gain > [lindex $best 1])} {
+        set best [list $cell $gain]
+      }
+    }
+    if {$best eq ""} {
+      lappend closed $earliest
+      continue
+    }
+    etu_delay_buffers [etu_shift_pin $mux] 1 clkdelay_${earliest}_trim [lindex $best 0]
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    etu_shift_report after
+    set means [etu_shift_report "after $earliest [lindex $best 0]"]
+    incr added
   }
+  puts [format "eco_clocks: after: spread %.1f ps on placement estimates" [etu_spread $means]]
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     delete_clock [get_clocks shift_$port]
   }
   return $added
+}
+
+proc etu_shift_cost {means} {
+  set values [dict values $means]
+  set latest [tcl::mathfunc::max {*}$values]
+  set gaps 0.0
+  foreach value $values {
+    set gaps [expr {$gaps + $latest - $value}]
+  }
+  return [expr {[etu_spread $means] + $gaps / [llength $values]}]
+}
+
+proc etu_spread {means} {
+  set values [dict values $means]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
 # Functional trees, measured on the extraction

@@ -196,5 +196,16 @@ Next steps, not yet written
   more work before it can replace the ECO's route.
 * With such a route, a second repair round after the first, on a fresh
   extraction, for the few endpoints that the route moves.
-* The shift balance with a measured step, and clock slew repaired at the
-  far sinks of a leaf net rather than at its driver.
+* Clock slew repaired at the far sinks of a leaf net rather than at its
+  driver.
+
+After the release, the ECO's shift balance reads the trees on placement
+estimates, tries a BUFx2 and a BUFx4 on the earliest tree's shift input,
+keeps the one that lowers the spread plus the mean gap to the latest tree
+most, and closes a tree that no cell helps (``flow/eco_clocks.tcl``). On the
+base route of run ``route-a644eb6``, whose figures this run's base repeats,
+in an ECO stopped at pin access, it put a BUFx2 on
+the shift inputs of clk_cfg (twice), core0 and core3 and read the five
+trees within 3.0 ps of each other on placement estimates (479.6 to
+481.8 ps), where the release's ECO had put two BUFx4 on core0. It has not
+been routed or checked on an extraction.
