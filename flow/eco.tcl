@@ -175,6 +175,7 @@ foreach net [eco_signal_nets $block] {
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
+puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
 
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
@@ -235,6 +236,93 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $scan_delays scan inputs delayed for shift hold"
 
+proc eco_estimate_net { net } {
+  set sta_net [sta::find_net [$net getName]]
+  if { $sta_net eq "" || $sta_net eq "NULL" } {
+    error "eco: no timing net for [$net getName]"
+  }
+  est::estimate_parasitic_net $sta_net
+}
+
+# parasitics for the repair
+# Nets that the edits above and the repair below make or change are read on
+# their placement estimate, and all others on the extraction. Without an
+# estimate the resizer left such nets with pin loads only (EST-0027; the
+# libraries hold no wire load model): in run release-9cc91f3 the slew
+# repair did not see the wire ahead of a scan-input hold cell, which ended
+# at 345.8 ps at SS. The estimate of the whole design readies the
+# estimator, so that it estimates each net that the repair changes; the
+# extraction then replaces it on every net that it holds, and the nets that
+# the edits above made or changed are estimated again one by one. Made
+# ahead of the edits, the estimate stopped the repair with EST-0104, since
+# the edits through the database left nets marked for an update that the
+# repair does not make; est::estimate_parasitic_net stopped on signal 11
+# with no estimate made before it.
+eco_step estimate_parasitics -placement
+eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+set edited_nets 0
+foreach net [eco_signal_nets $block] {
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net] } {
+    eco_estimate_net $net
+    incr edited_nets
+  }
+}
+puts "eco: $edited_nets nets of the edits estimated on their placement"
+
+# Nets whose extracted wire is much longer than their pins' bounding box
+# asks: the base route took a detour there, and the route of this stage,
+# which lays every wire again, need not take it. In run release-9cc91f3 the
+# net from u_config.gen_clock[5].enable read 20.2 fF of wire on the base
+# route, where its Steiner estimate reads 11.5 fF, and 6.5 fF in all after
+# the ECO's route, which took 30 ps from the hold path through it. For the
+# hold repair such nets are read on their placement estimate, the faster
+# case; setup is repaired on the extraction first. A net counts as a detour
+# when its extracted wire holds more than the given ratio times the
+# bounding box's half perimeter in the flow's signal wire capacitance, plus
+# the given excess.
+proc eco_detour_nets { block ratio excess_um } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set scene [sta::find_scene [lindex $::env(CORNERS) 0]]
+  set unit_f_per_um [expr { [est::wire_signal_capacitance $scene] * 1e-6 }]
+  if { $unit_f_per_um <= 0 } {
+    error "eco: no signal wire capacitance"
+  }
+  set nets {}
+  foreach net [eco_signal_nets $block] {
+    if { [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    if { [llength $xs] < 2 } {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set box_um [expr { double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu }]
+    set sta_net [sta::find_net [$net getName]]
+    if { $sta_net eq "" || $sta_net eq "NULL" } {
+      error "eco: no timing net for [$net getName]"
+    }
+    set wire_um [expr { [$sta_net wire_capacitance $scene max] / $unit_f_per_um }]
+    if { $wire_um > $ratio * $box_um + $excess_um } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # repair
 # The repair runs on the extraction as read once; the nets added above have
 # none. Reading the extraction again after such edits stopped repair_design
@@ -244,8 +332,22 @@ puts "eco: $scan_delays scan inputs delayed for shift hold"
 # changed nets below brings.
 set ::env(SETUP_SLACK_MARGIN) $::env(ETU_ECO_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(ETU_ECO_HOLD_MARGIN)
+set detours [eco_detour_nets $block 2.0 20.0]
 eco_step repair_design_helper
-eco_step repair_timing_helper
+eco_step repair_timing_helper -setup
+foreach net $detours {
+  eco_estimate_net $net
+}
+puts "eco: [llength $detours] nets with a detour read on their placement for the hold repair"
+eco_step repair_timing_helper -hold
+# The hold buffers load nets that the slew repair has passed.
+eco_step repair_design_helper
+eco_figures repaired
+
+if { [env_var_exists_and_non_empty ETU_ECO_PREVIEW] } {
+  puts "eco: preview ends after the repair, on extraction and estimates"
+  return
+}
 
 # shift trees
 # The scan clocks pass only the shift inputs of the muxes, so these buffers

@@ -542,3 +542,75 @@ proc etu_clock_slew_repair {limit_ps} {
   }
   return $resized
 }
+
+# Leaf splits
+#
+# A few leaf nets of the tree builder reach one or two registers far from
+# the rest. In run release-9cc91f3 u_merge.commit_waiting sat at the far end
+# of the net of clkbuf_1_1__f_clk_group2_regs, a leaf buffer with seven
+# registers: the wire to it gave 75.1 ps of slew at TT against sign-off's
+# 60 ps, with 19.5 ps at the driver, so no size of the driver mends it (the
+# resize above took it from BUFx8 to BUFx12f in that run too). The registers
+# of a leaf whose clock pins see more than the given slew at SS move to a
+# copy of the leaf buffer, driven from the same net and placed at their
+# centre, so that they stay at the same depth of the tree. Returns the
+# number of copies.
+
+proc etu_leaf_split {limit_ps} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach cell [get_cells -quiet {clkbuf_*}] {
+    set inst [sta::sta_to_db_inst $cell]
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set net [$output getNet]
+    set parent [$input getNet]
+    if {$net eq "NULL" || $parent eq "NULL"} continue
+    set far {}
+    set registers 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      if {![get_property $pin is_register_clock]} {
+        set leaf 0
+        break
+      }
+      incr registers
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "eco_clocks: no slew at [get_full_name $pin]"
+      }
+      if {$slew > $limit_ps} {
+        lappend far [list $iterm $slew]
+      }
+    }
+    if {!$leaf || [llength $far] == 0 || [llength $far] == $registers} continue
+    set xs 0
+    set ys 0
+    foreach item $far {
+      lassign [[[lindex $item 0] getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+    }
+    set name [$inst getName]_split
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_out]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    $copy setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    foreach item $far {
+      lassign $item iterm slew
+      $iterm disconnect
+      $iterm connect $copy_net
+      puts [format "eco_clocks: %s/%s at %.1f ps moves from %s to %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $slew [$net getName] $name]
+    }
+    incr copies
+  }
+  return $copies
+}
