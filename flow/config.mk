@@ -104,6 +104,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # read setup within 1.4 ps of sign-off's on the first routed layout.
 export ETU_ECO_SETUP_MARGIN = 10
 export ETU_ECO_HOLD_MARGIN = 5
+# Hold paths within this margin in ps at FF after the ECO's route take an
+# RVT launching register, if setup at SS stays at or above the lower of its
+# value and the floor (flow/eco_hold.tcl).
+export ETU_ECO_SWAP_MARGIN = 3
+export ETU_ECO_SWAP_SETUP_FLOOR = 2
 # The ECO routes the changed nets again (flow/eco.tcl), on 14 threads to
 # leave one core free.
 export ETU_ECO_ROUTE_THREADS = 14

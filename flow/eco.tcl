@@ -16,30 +16,7 @@ load_design ../base/5_route.odb ../base/5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-
-proc eco_memory_mb { field } {
-  set status [open /proc/self/status]
-  set text [read $status]
-  close $status
-  if { ![regexp "$field:\\s+(\\d+) kB" $text -> kilobytes] } {
-    error "eco: no $field in /proc/self/status"
-  }
-  return [expr { $kilobytes / 1024 }]
-}
-
-# runs one step and logs its wall time and memory
-proc eco_step { args } {
-  puts "eco: start [join $args]"
-  set name [lindex $args 0]
-  if { $name eq "tee" } {
-    set name [lindex $args end 0]
-  }
-  set start [clock milliseconds]
-  set result [uplevel 1 $args]
-  puts [format "eco: done %s, %.1f s, memory %d MB, peak %d MB" $name \
-    [expr { ([clock milliseconds] - $start) / 1000.0 }] [eco_memory_mb VmRSS] [eco_memory_mb VmHWM]]
-  return $result
-}
+source $::env(ETU_ROOT)/flow/eco_common.tcl
 
 # extraction
 if { [env_var_exists_and_non_empty RCX_RULES] } {
@@ -52,65 +29,12 @@ if { ![file readable $::eco_rules] } {
 }
 define_process_corner -ext_model_index 0 X
 
-# Each corner reads the SPEF on its own. One read for both corners left the
-# fast corner's hold 6 ps away from sign-off.
-proc eco_read_spef { spef } {
-  if { ![file readable $spef] } {
-    error "eco: cannot read $spef"
-  }
-  foreach corner $::env(CORNERS) {
-    eco_step read_spef -corner $corner $spef
-  }
-}
-
 # extract_parasitics rewrites the wires that it reads and drops the router's
 # patches, so it runs in this session only after the results are written.
 proc eco_extract { spef } {
   eco_step extract_parasitics -ext_model_file $::eco_rules
   write_spef $spef
   eco_read_spef $spef
-}
-
-proc eco_number { value what } {
-  if { ![string is double -strict $value] || abs($value) >= 1e20 } {
-    error "eco: cannot read $what (got '$value')"
-  }
-  return $value
-}
-
-# worst slack and TNS in ps for each corner, then design rule counts
-proc eco_figures { label } {
-  set report $::env(REPORTS_DIR)/5_4_eco.rpt
-  set lines {}
-  foreach corner $::env(CORNERS) {
-    foreach {check flag} {setup -max hold -min} {
-      set worst [eco_number [sta::worst_slack -corner $corner $flag] "$corner $check slack"]
-      set total [eco_number [sta::total_negative_slack -corner $corner $flag] "$corner $check TNS"]
-      lappend lines [format "%s %s %s worst %.1f tns %.1f" $label $corner $check $worst $total]
-      report_checks -path_delay [string range $flag 1 end] -scenes $corner -fields {slew cap fanout} \
-        -digits 1 >> $::env(REPORTS_DIR)/5_4_eco_${label}_paths.rpt
-    }
-  }
-  set setup_count [sta::endpoint_violation_count max]
-  set hold_count [sta::endpoint_violation_count min]
-  set slew_count [sta::max_slew_violation_count]
-  set cap_count [sta::max_capacitance_violation_count]
-  foreach {name count} [list setup_endpoints $setup_count hold_endpoints $hold_count \
-                          slew $slew_count capacitance $cap_count] {
-    if { ![string is integer -strict $count] } {
-      error "eco: cannot read the $name violation count (got '$count')"
-    }
-    lappend lines "$label violations $name $count"
-  }
-  report_check_types -max_slew -max_capacitance -violators -digits 1 \
-    > $::env(REPORTS_DIR)/5_4_eco_${label}_drv.rpt
-
-  set channel [open $report a]
-  foreach line $lines {
-    puts "eco: $line"
-    puts $channel $line
-  }
-  close $channel
 }
 
 # before the repair
@@ -195,7 +119,9 @@ puts "eco: [etu_port_balance clk_core {link* local_* cfg_*}] buffers after early
 # there on the route of run route-a644eb6. Each scan_in net takes one
 # HB4xp67 after its port buffer, against a shift budget of 2,250 ps.
 set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set drive_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set scan_delays 0
+set scan_repeaters 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[\d+\]$} [$bterm getName]]} continue
   set buffer ""
@@ -225,16 +151,45 @@ foreach bterm [$block getBTerms] {
   # At the port buffer the HB4xp67 drove the whole wire to the first flop
   # (487 ps of slew at SS), so it goes beside the flop. Added after the
   # repair, the wire from the port buffer to it read 378.0 ps at SS in run
-  # eco-f795e8c, so it is now added ahead of the repair, for repair_design
-  # to buffer that wire. The wire keeps the name and the extraction of the
-  # net it was; whether repair_design reads its slew from them has not yet
-  # been seen in a run.
+  # eco-f795e8c. Added ahead of the repair and estimated on its placement
+  # (run eco-f5a88a9), the wire from port_buffer_scan_in_2 to the hold cell,
+  # 177 um, read 245 ps and passed the slew repair's 256 ps, but the route
+  # made it 341.4 ps. So a wire longer than 100 um now takes BUFx4 repeaters
+  # on its path, along x and then y, one for each further 100 um.
   lassign [$sink getLocation] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+  lassign [$buffer getLocation] bx by
+  set dbu [$block getDbUnitsPerMicron]
+  set length [expr { abs($x - $bx) + abs($y - $by) }]
+  set repeaters [expr { int(ceil($length / (100.0 * $dbu))) - 1 }]
+  set driven [$cell findITerm A]
+  for { set i $repeaters } { $i >= 1 } { incr i -1 } {
+    # the point at i/(repeaters+1) of the way, on the x leg first
+    set along [expr { $length * $i / ($repeaters + 1) }]
+    set dx [expr { abs($x - $bx) }]
+    if { $along <= $dx } {
+      set rx [expr { $bx + ($x > $bx ? 1 : -1) * $along }]
+      set ry $by
+    } else {
+      set rx $x
+      set ry [expr { $by + ($y > $by ? 1 : -1) * ($along - $dx) }]
+    }
+    set repeater_name eco_scan_drive_[llength [$block getInsts]]
+    set repeater [odb::dbInst_create $block $drive_master $repeater_name]
+    set repeater_net [odb::dbNet_create $block ${repeater_name}_out]
+    $driven disconnect
+    $driven connect $repeater_net
+    [$repeater findITerm Y] connect $repeater_net
+    [$repeater findITerm A] connect $net
+    $repeater setLocation [expr { int($rx) }] [expr { int($ry) }]
+    $repeater setPlacementStatus PLACED
+    set driven [$repeater findITerm A]
+    incr scan_repeaters
+  }
   incr scan_delays
 }
-puts "eco: $scan_delays scan inputs delayed for shift hold"
+puts "eco: $scan_delays scan inputs delayed for shift hold, with $scan_repeaters repeaters"
 
 proc eco_estimate_net { net } {
   set sta_net [sta::find_net [$net getName]]

@@ -53,7 +53,8 @@ FLOW_GROUTE_INPUTS = $(ETU_ROOT)/flow/groute.tcl
 FLOW_CTS_INPUTS = $(ETU_ROOT)/flow/cts_pre.tcl $(ETU_ROOT)/flow/cts.tcl
 FLOW_GRT_INPUTS = $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 FLOW_ROUTE_INPUTS =
-FLOW_ECO_INPUTS = $(ETU_ROOT)/flow/eco_extract.tcl $(ETU_ROOT)/flow/eco.tcl $(ETU_ROOT)/flow/eco_clocks.tcl
+FLOW_ECO_INPUTS = $(ETU_ROOT)/flow/eco_extract.tcl $(ETU_ROOT)/flow/eco.tcl $(ETU_ROOT)/flow/eco_clocks.tcl \
+	$(ETU_ROOT)/flow/eco_common.tcl $(ETU_ROOT)/flow/eco_hold.tcl
 FLOW_FINAL_INPUTS = $(ETU_ROOT)/flow/final_pre.tcl
 FINAL_ODB := $(FLOW_ECO_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_ECO_RESULTS)/6_final.gds
@@ -96,11 +97,13 @@ route: grt
 
 # The ECO repairs the routed layout against extracted parasitics and writes
 # its own variant, which the finish then reads. The extraction runs in a
-# process of its own ahead of it (flow/eco_extract.tcl).
+# process of its own ahead of it (flow/eco_extract.tcl), and the threshold
+# swaps for hold after its route in another (flow/eco_hold.tcl).
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),eco,route,$(FLOW_ECO_RESULTS)/5_route.odb,\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold)
 
 final: eco
 	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),finish,eco,$(FINAL_ODB),\
