@@ -224,6 +224,7 @@ foreach net [eco_signal_nets $block] {
   }
 }
 puts "eco: $edited_nets nets of the edits estimated on their placement"
+eco_port_budgets
 
 # Nets whose extracted wire is much longer than their pins' bounding box
 # asks: the base route took a detour there, and the route of this stage,

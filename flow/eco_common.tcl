@@ -81,3 +81,27 @@ proc eco_figures { label } {
   }
   close $channel
 }
+
+# The port budgets of the functional constraints count from the register
+# nearest the mean arrival of each clock (at_mean_arrival), which the SDC
+# picks when it is read. The written SDC that the ECO loads names the
+# register picked on the base layout, while sign-off reads the constraints
+# again on the final one. In run eco-f5a88a9 sign-off's pick came 9.3 ps
+# later at SS than the written one, and setup from local_in_valid to
+# u_local_in.ready_reg, which the ECO had read at +9.9 ps, missed by 0.04
+# ps. This reads the port environment of constraints/func.sdc again on the
+# clock trees as they stand; each budget replaces the one that it repeats.
+proc eco_port_budgets {} {
+  set file $::env(ETU_ROOT)/constraints/func.sdc
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set start [string first "# port environment\n" $text]
+  set end [string first "# asynchronous inputs and outputs" $text]
+  if { $start < 0 || $end <= $start } {
+    error "eco: no port environment section in $file"
+  }
+  array unset ::clock_arrival::chosen
+  uplevel #0 [string range $text $start [expr { $end - 1 }]]
+  puts "eco: port budgets from [join [array names ::clock_arrival::chosen] {, }]"
+}

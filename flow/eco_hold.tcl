@@ -26,6 +26,7 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 source $::env(ETU_ROOT)/flow/eco_common.tcl
 eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
+eco_port_budgets
 
 set slow [lindex $::env(CORNERS) 0]
 set fast [lindex $::env(CORNERS) end]
