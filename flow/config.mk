@@ -109,6 +109,11 @@ export ETU_ECO_HOLD_MARGIN = 5
 # value and the floor (flow/eco_hold.tcl).
 export ETU_ECO_SWAP_MARGIN = 3
 export ETU_ECO_SWAP_SETUP_FLOOR = 2
+# The same stage swaps shift-tree buffers until the five shift trees are
+# within this spread in ps at SS on the extraction, against the
+# specification's 20 ps; the margin is for the fast corner, which the stage
+# does not read.
+export ETU_ECO_SHIFT_TARGET = 15
 # The ECO routes the changed nets again (flow/eco.tcl), on 14 threads to
 # leave one core free.
 export ETU_ECO_ROUTE_THREADS = 14

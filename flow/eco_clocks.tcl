@@ -614,3 +614,154 @@ proc etu_leaf_split {limit_ps} {
   }
   return $copies
 }
+
+# Shift trees after the route, by threshold swaps
+#
+# The balance above reads the trees on placement estimates. In run
+# eco-f5a88a9 it read the five trees 3.0 ps apart, and the clock-balance
+# check read them 24.4 ps apart at SS on the routed layout (core2 469.1 ps,
+# cfg 493.5 ps), against the specification's 20 ps. After the route the
+# trees are read on the extraction, and each buffer that serves only one
+# tree's shift input can take its RVT twin, which has the pins and outline
+# of the LVT cell, so that no wire changes; the scan clocks pass only the
+# shift inputs, so functional timing is not changed. On the layout of run
+# eco-f5a88a9 one swap delayed its tree by 7.0 to 25.9 ps, more where the
+# buffer drives a longer wire, so a greedy choice overshot. Each swap is
+# therefore tried alone and its delay read, and of all subsets of swaps,
+# one for each tree, the one with the fewest swaps and then the least added
+# delay that brings the spread within the target is taken, or failing that
+# the one with the least spread, counting the delays as adding up. Each
+# swap also delays its tree's scan-input paths in shift, so fewer is
+# better. The chosen swaps are then
+# read together, and the stage stops if they leave the spread no narrower.
+
+# the buffers on a mux's shift input that drive nothing else, mux first
+proc etu_shift_chain {mux} {
+  set cells {}
+  set net [[etu_shift_pin $mux] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc etu_shift_swap {target_ps} {
+  foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    create_clock -name shift_$port -period 5000 [get_ports $port]
+    set_propagated_clock [get_clocks shift_$port]
+  }
+  sta::worst_slack_cmd max
+  set means [etu_shift_report "routed"]
+  set swaps 0
+  if {[etu_spread $means] > $target_ps} {
+    # the delay that each swap alone adds to its tree
+    set options {}
+    foreach {name mux clock} $::etu_shift_trees {
+      set trials {}
+      foreach inst [etu_shift_chain $mux] {
+        set cell [$inst getName]
+        if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+        set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+        set own [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+        if {[llength $twin] == 0 || [llength $own] == 0} {
+          error "eco_clocks: no RVT twin of ${base}_ASAP7_75t_L"
+        }
+        replace_cell [get_cells $cell] [lindex $twin 0]
+        sta::worst_slack_cmd max
+        set delta [expr {[etu_shift_mean $mux shift_$clock] - [dict get $means $name]}]
+        replace_cell [get_cells $cell] [lindex $own 0]
+        puts [format "eco_clocks: %s: %s to RVT adds %.1f ps" $name $cell $delta]
+        lappend trials [list $cell [lindex $twin 0] $delta]
+      }
+      # every subset of the tree's swaps, with the sum of their delays
+      set subsets {{0.0 {}}}
+      foreach trial $trials {
+        set grown {}
+        foreach subset $subsets {
+          lappend grown $subset [list [expr {[lindex $subset 0] + [lindex $trial 2]}] \
+            [concat [lindex $subset 1] [list $trial]]]
+        }
+        set subsets $grown
+      }
+      dict set options $name $subsets
+    }
+    # the choice within the target with the fewest swaps
+    set best [etu_shift_choose $means $options [dict keys $means] {} "" $target_ps]
+    lassign $best score predicted count choice
+    puts [format "eco_clocks: predicted spread %.1f ps with %d swaps" $predicted $count]
+    if {$predicted < [etu_spread $means]} {
+      dict for {name subset} $choice {
+        foreach trial [lindex $subset 1] {
+          lassign $trial cell twin delta
+          replace_cell [get_cells $cell] $twin
+          puts [format "eco_clocks: %s to RVT for %s" $cell $name]
+          incr swaps
+        }
+      }
+      sta::worst_slack_cmd max
+      set after [etu_shift_report "swapped"]
+      if {[etu_spread $after] >= [etu_spread $means]} {
+        error [format "eco_clocks: the swaps left the shift trees %.1f ps apart, from %.1f ps" \
+          [etu_spread $after] [etu_spread $means]]
+      }
+      set means $after
+    }
+  }
+  puts [format "eco_clocks: after the swaps: spread %.1f ps on the extraction" [etu_spread $means]]
+  foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    delete_clock [get_clocks shift_$port]
+  }
+  return $swaps
+}
+
+# search over one subset of swaps for each tree: {score spread count choice}.
+# A choice within the target scores by its count of swaps, then by the
+# delay that it adds; one outside scores by its spread, after every choice
+# within.
+proc etu_shift_choose {means options names chosen best target} {
+  if {[llength $names] == 0} {
+    set values {}
+    set count 0
+    set added 0.0
+    dict for {name subset} $chosen {
+      lappend values [expr {[dict get $means $name] + [lindex $subset 0]}]
+      incr count [llength [lindex $subset 1]]
+      set added [expr {$added + [lindex $subset 0]}]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$spread <= $target} {
+      set score [list 0 $count $added]
+    } else {
+      set score [list 1 $spread $count]
+    }
+    if {$best eq "" || [etu_score_less $score [lindex $best 0]]} {
+      return [list $score $spread $count $chosen]
+    }
+    return $best
+  }
+  set name [lindex $names 0]
+  foreach subset [dict get $options $name] {
+    set best [etu_shift_choose $means $options [lrange $names 1 end] \
+      [dict merge $chosen [dict create $name $subset]] $best $target]
+  }
+  return $best
+}
+
+proc etu_score_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} { return 1 }
+    if {$x > $y} { return 0 }
+  }
+  return 0
+}

@@ -104,6 +104,10 @@ for { set round 1 } { $round <= 5 } { incr round } {
   }
 }
 eco_hold_note $log "$swaps registers swapped to RVT"
+
+# shift trees (flow/eco_clocks.tcl)
+source $::env(ETU_ROOT)/flow/eco_clocks.tcl
+eco_hold_note $log "[etu_shift_swap $::env(ETU_ECO_SHIFT_TARGET)] shift-tree buffers swapped to RVT"
 close $log
 
 eco_figures swapped
