@@ -80,10 +80,10 @@ marked "planned" name a run that does not exist yet.
      - medium
      - Capture control gates the functional clocks ahead of the muxes and
        passes exactly the programmed pulses once ``scan_en`` has settled.
-     - ``make capture-sim`` on the netlist of run ``release-9cc91f3`` (3
+     - ``make capture-sim`` on the netlist of run ``eco-f107ee6`` (3
        pulses, 4,030 flops changed, every flop matches the reference, first
        pulse checked against the settling of ``scan_en``); ``make
-       capture-timing`` (+142.6 ps)
+       capture-timing`` (+143.1 ps)
    * - R10
      - The trunk band cannot carry all eight lanes.
      - high
@@ -110,12 +110,13 @@ marked "planned" name a run that does not exist yet.
      - medium
      - True-capture multicycles only into SI pins; functional D paths keep the
        default edges in shift.
-     - shift SDC; sign-off timing in shift on run ``release-9cc91f3``
-       (commit 9cc91f3): setup +265.8 ps, hold met at the configuration
+     - shift SDC; sign-off timing in shift on run ``eco-f107ee6`` (ECO of
+       commit f107ee6, signed off at commit a24bc42): setup +216.7 ps at SS,
+       hold met at every corner (+3.1 ps at FF), at the configuration
        inputs, on functional D paths and from the ``scan_in`` pins (an
-       HB4xp67 on each), hold missed by 5.9 ps at FF on two SI pins in
-       ``u_config``, the same paths as in func (open); ``make hold-buffers``
-       6.97% against 8%, 6.53% before the ECO
+       HB4xp67 beside each first flop, with repeaters on wires over 100 um);
+       the SI paths that missed by 5.9 ps in run ``release-9cc91f3`` are met;
+       ``make hold-buffers`` 6.89% against 8%, 6.53% before the ECO
    * - R14
      - A clock gate whose enable ignores reset keeps a counter from resetting.
      - high
@@ -193,20 +194,20 @@ marked "planned" name a run that does not exist yet.
        units in reset and ends with a core reset, gates open for BIST, and
        the shift hold is the last gate.
      - bench ``bist``; ``make bist-sim`` on the netlist of run
-       ``release-9cc91f3``, started from AXI4-Lite and from the pins, all ten
-       macros pass; ``make gatesim-selftest`` shows BIST failing on planted
-       stuck macros
+       ``eco-f107ee6``, started from AXI4-Lite and from the pins, all ten
+       macros pass; ``make gatesim-selftest`` on the same netlist shows BIST
+       failing on planted stuck macros
    * - R27
      - Capture in the configuration domain depends on the divider's phase,
        and nothing budgets the pin offset.
      - medium
      - The integration notes require a known phase in test and bound the
        offset, which the SDC carries as inter-clock uncertainty.
-     - integration notes; func SDC; sign-off timing of run
-       ``release-9cc91f3`` (commit 9cc91f3): no path between the clocks
-       misses, and the clk_cfg tree's mean is 0.2 ps from clk_core's at SS;
-       setup is met (+5.5 ps), hold misses by 5.9 ps at FF on two SI paths
-       inside ``clk_core`` (open)
+     - integration notes; func SDC; sign-off timing of run ``eco-f107ee6``
+       (signed off at commit a24bc42, SIGNOFF PASS): no path between the
+       clocks misses, and the mean clock arrival at clk_cfg's port registers
+       is 2.7 ps from clk_core's at SS (530.1 and 532.8 ps, ``make
+       clock-balance``); setup +4.6 ps at SS and hold +3.1 ps at FF are met
    * - R28
      - One shift phase holds 44% of the instances, and the bands do not fit.
      - medium
@@ -218,14 +219,17 @@ marked "planned" name a run that does not exist yet.
      - Macro clocks gated, M8 straps every 10 um per net, grid sized at
        placement.
      - ``make ir-func`` 1.45% and ``make ir-shift`` 1.26% at 1.25 times on
-       run ``release-9cc91f3``, fed at the bumps (maps in runs/); sign-off ``ir``
-       passes with the bump sources (estimates, typical-only macro views)
+       run ``eco-f107ee6``, fed at the bumps (maps in runs/); sign-off ``ir``
+       passes with the bump sources, 2.18% against 2.4% (estimates,
+       typical-only macro views)
    * - R30
      - Hold buffers and SLVT share rest on methods the plan did not state.
      - medium
      - SRAM clock offset built after the tree; synthesis maps to LVT only.
-     - ``make hold-buffers`` 6.97% of cell area against 8% on run
-       ``release-9cc91f3`` (6.53% before its ECO) and ``make slvt-share`` 0%
+     - ``make hold-buffers`` 6.89% of cell area against 8% on run
+       ``eco-f107ee6`` (6.53% before its ECO) and ``make slvt-share`` 0%;
+       the hold stage after the ECO's route adds 16 RVT cells, which are not
+       SLVT
    * - R31
      - ``cycles_per_record`` over a whole run reads the step rate, and eight
        stages were counted as eight cycles.
@@ -250,7 +254,7 @@ marked "planned" name a run that does not exist yet.
      - The capture control has its own clock mux (``clk_core`` ahead of the
        gates, ``scan_clk3`` in shift) and its flops are left out of the
        chains; its state returns to idle while ``scan_en`` is high.
-     - ``make capture-sim`` on the netlist of run ``release-9cc91f3``
+     - ``make capture-sim`` on the netlist of run ``eco-f107ee6``
    * - R34
      - A link enabled at ``T`` loses a faster partner's token ``T`` that
        arrives before the enable takes effect.
@@ -276,5 +280,5 @@ marked "planned" name a run that does not exist yet.
      - medium
      - A capture-mode timing run of the project's own, with ``test_mode`` high,
        ``scan_en`` low and both functional clocks.
-     - ``make capture-timing`` on run ``release-9cc91f3`` (commit 9cc91f3),
-       SS and FF: worst enable slack +142.6 ps
+     - ``make capture-timing`` on run ``eco-f107ee6`` (signed off at commit
+       a24bc42), SS and FF: worst enable slack +143.1 ps

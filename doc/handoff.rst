@@ -310,8 +310,8 @@ Results
 ``make views views-check`` and then ``make views-selftest`` were run on the
 layout of run ``route-c188119``, with ``FINAL_DB`` set to that run's database
 and ``VIEWS_DIR`` outside the flow's folder. Both passed, and every self-test
-case failed as expected. The figures below will be replaced by those of the
-final layout, on which ``link_in_reset`` has moved to the north edge.
+case failed as expected. The table gives that run's figures; those of the
+layout signed off since follow it.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +336,12 @@ final layout, on which ``link_in_reset`` has moved to the north edge.
      - 61%, ``clk_core`` to ``test_bist_fail``, fall
    * - time
      - 2 min 40 s for ``make views views-check`` on 2 threads
+
+``make views`` and ``make views-check`` ran again inside the sign-off of run
+``eco-f107ee6`` (signed off at commit a24bc42, SIGNOFF PASS) and passed:
+1,766 signal pin bits, 1,615 on the north edge (``link_in_reset`` among
+them), 114 west and 37 south; ``VDD`` 41 and ``VSS`` 40 shapes on M9; 1,768
+ports in the LEF abstract and in both Liberty models; 1,742
+clock-to-output tables compared, the longest 1,106.5 ps at SS and 588.9 ps
+at FF, and the closest fast to slow ratio 60%, ``clk_core`` to
+``test_bist_fail``, fall. ``make views-selftest`` was not run again.

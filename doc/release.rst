@@ -107,3 +107,21 @@ The views of doc/handoff.rst were built from the release layout by ``make
 views`` and read back by ``make views-check``, both inside the release run.
 The integration notes (doc/integration.rst) and the interface manual
 (doc/interface.rst) describe the block as released.
+
+After release 1.0
+-----------------
+
+Run ``eco-f107ee6`` is the ECO stage of commit f107ee6 on a copy of the
+release's base route; no flow input ahead of the ECO has changed since
+commit 9cc91f3. Signed off at commit a24bc42, whose ``signoff/pending``
+holds no sign-off row, it gives SIGNOFF PASS, 27 groups passing: setup
++4.6 ps at SS and hold +3.1 ps at FF in func and shift, slew at most
+266.9 ps, clock-pin slew at most 43.9 ps (runs/eco_estimates.rst,
+runs/signoff_eco-f107ee6.txt). Of the open items above, hold, slew, the
+clock pin and the shift trees (13.2 ps at SS, 16.7 ps at FF) are met
+there. The port registers read 39.4 ps against 30 ps and stay open after
+three attempts. ``signoff run signoff/etu.toml --release`` on that layout
+gives SIGNOFF PASS, 28 groups passing
+(runs/release_verdict_eco-f107ee6.txt). It is still not a release: no
+clean-checkout ``make signoff`` has been run of its commit, and no tag
+names it.

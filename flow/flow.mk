@@ -14,8 +14,9 @@ ETU_DESIGN_FILES = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(js
 ETU_VERILOG ?= $(wildcard $(addprefix $(ETU_ROOT)/,$(if $(wildcard $(ETU_ROOT)/design.json),$(ETU_DESIGN_FILES),rtl/*.v)))
 
 # The platform overwrites DONT_USE_CELLS from the design config, so it goes on
-# the command line. DFFHQx4 has no scan twin, and RVT is loaded only for the
-# SDC's driving cell.
+# the command line. DFFHQx4 has no scan twin, and RVT is loaded for the SDC's
+# driving cell and for the threshold swaps of flow/eco_hold.tcl, which no
+# repair makes.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -110,3 +110,59 @@ The ECO of commit 09bc8d0 ran on the base, and the stage of commit f107ee6
 ran on its result; commit f107ee6 changes flow/eco.tcl in nothing and adds
 to flow/eco_clocks.tcl only procedures that the new stage calls, so this
 is the eco stage of commit f107ee6.
+
+The ECO read the port budgets again after its edits, and its hold repair
+found 390 endpoints to mend where run eco-f5a88a9's found 544: it put 345
+hold buffers (541 there). The repair read setup +7.7 ps at SS and hold
++5.0 ps at FF. 931 nets took new guides for 472 new, resized or moved
+cells, and the detailed route took 70 minutes (violations after each
+iteration: 18,754; 3,395; 2,407; 107; 8; 0). The ECO's extraction after the
+route read setup +4.6 ps at SS, hold -3.7 ps at FF on one endpoint (the
+same SI path as in run eco-f5a88a9) and no slew or capacitance miss.
+
+The hold stage then read twelve hold endpoints within 3 ps at FF and took
+each one's launching register to RVT (the SI path from -3.7 to +5.3 ps,
+eleven SRAM write-data inputs and one SI pin from +2.0 to +2.9 ps to +8.0
+to +11.4 ps), with setup at SS unchanged at +4.6 ps. It read the shift
+trees on the extraction and swapped four buffers (``input1401`` for
+core0, ``clkdelay_core1_shift_60961``, ``input1403`` for core2 and
+``clkdelay_core3_trim_68155``), for a spread of 13.2 ps at SS. Its figures:
+setup +4.6 ps at SS, hold +3.1 ps at FF, no slew or capacitance miss. The
+layout has 68,157 instances without fill, 16 of them RVT.
+
+Sign-off
+~~~~~~~~
+
+``make signoff SIGNOFF_FLOW=`` in a clone of commit f107ee6 (15 minutes on
+8 threads) failed only on the three pending rows of slack, clocks and
+electrical, under which nothing failed any more. With those rows removed
+(commit a24bc42), ``signoff run signoff/etu.toml --record`` gave **SIGNOFF
+PASS**, 27 groups passing (runs/signoff_eco-f107ee6.txt, runs/signoff.csv):
+
+* setup +4.6 ps at SS, +136.3 ps at TT, +194.4 ps at FF in func, and
+  +216.7 ps at SS in shift; hold +3.5, +5.3 and +3.1 ps at SS, TT and FF in
+  both modes (runs/paths_eco-f107ee6.txt);
+* slew at most 266.9 ps at SS against 320 ps, capacitance met, every port
+  buffered;
+* clock-pin slew at most 43.9 ps at TT against 60 ps; clk_core's port
+  registers within 41.3 ps of their mean at SS against 50 ps; the shift
+  clocks' port registers within 39.4 ps against 250 ps;
+* routing, DRC, LVS and the sign-off ``ir`` figure pass as in the release.
+
+Of the project's checks every one passed but clock-balance: hold-buffers
+6.89% (6,917 cells, 691.7 of 10,035.1 um2), ir-func 1.45% and ir-shift
+1.26% at 1.25 times (maps runs/ir_func_map.png and runs/ir_shift_map.png,
+excerpts runs/ir_eco-f107ee6.txt), slvt-share 0%, capture-timing
++143.1 ps, flow-check, and the scan, capture, BIST and four-state
+simulations of the final netlist (runs/gatesim_eco-f107ee6.txt).
+clock-balance read the functional trees 11.3 ps apart at SS, the shift
+trees 13.2 ps at SS and 16.7 ps at FF, all within 20 ps, and clk_core's
+port registers up to 39.4 ps from their mean against the specification's
+30 ps (runs/clock_tree_eco-f107ee6.txt). That target stays in
+signoff/pending after three attempts, each recorded here or in
+runs/eco_wide.rst and runs/release.rst.
+
+``signoff run signoff/etu.toml --release`` on the same layout, in its own
+output folder, gave SIGNOFF PASS, 28 groups passing, the record group among
+them (runs/release_verdict_eco-f107ee6.txt). No clean-checkout ``make
+signoff`` of these commits has been run.

@@ -121,6 +121,26 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc and lvs pass
      - 10,041.1
      - 68,228
+   * - ``eco-f5a88a9``
+     - 12
+     - ECO on the release's base route: changed nets on placement estimates, hold after setup, a leaf copy for u_merge.commit_waiting; finish and sign-off
+     - -0.04
+     - -0.04
+     - -2.3 (FF); +3.5 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,049.8
+     - not read
+   * - ``eco-f107ee6``
+     - 12
+     - ECO on the release's base route with scan-input repeaters and the port budgets read again, then the hold stage's RVT swaps; finish and sign-off (SIGNOFF PASS at commit a24bc42)
+     - +4.6
+     - 0
+     - +3.1 (FF); +5.3 (TT); +3.5 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,035.1
+     - 68,157
 
 Records
 -------
@@ -146,3 +166,8 @@ Records
   clock wires and the measured shift balance, on the release's base route;
   its detailed route stalled near 100 violations and was stopped
   (``runs/eco_wide.rst``).
+* ``eco-f5a88a9`` and ``eco-f107ee6``: the ECO with changed nets read on
+  placement estimates, then scan-input repeaters, port budgets read again
+  and a stage after the route that mends hold and the shift trees' balance
+  by threshold swaps; the second is the layout signed off at SIGNOFF PASS
+  (``runs/eco_estimates.rst``).

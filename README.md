@@ -13,56 +13,65 @@ memory BIST.
 
 ![Routed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**The design is not signed off.** Release 1.0 (tag `v1.0`, commit 9cc91f3)
-is the layout of run `release-9cc91f3`: `make signoff` from a clean checkout
-with `build/` empty, the whole flow on 14 threads with the ECO stage, then
-the whole sign-off command beside every project check, in 245 minutes. It
-gave SIGNOFF OPEN: 24 groups pass, and every item that fails is listed in
-`signoff/pending`. `signoff run signoff/etu.toml --release`, which allows no
-open item, gave SIGNOFF FAIL (25 groups pass; slack, clocks and electrical
-fail on their open items). Open are hold by 5.9 ps at FF on two SI pins,
-three pins' slew (worst 345.8 ps against 320 ps) and one clock pin's slew
-(73.6 ps against 60 ps); of the project's checks only clock-balance misses,
-in shift (59.0 ps) and at the port registers against the specification's 30
-ps (39.5 ps). Setup is met at +5.5 ps. The record is runs/release.rst, the
-release notes doc/release.rst.
+**Signed off, with one project target open.** The layout of run
+`eco-f107ee6`, the ECO stage of commit f107ee6 on the base route of release
+1.0, gives **SIGNOFF PASS** in `signoff run signoff/etu.toml --record`
+(27 groups pass; commit a24bc42, whose `signoff/pending` holds no sign-off
+row). Setup is met by +4.6 ps at SS and hold by +3.1 ps at FF, in func and
+shift, with no slew, capacitance or clock-pin miss. Every project check
+passes but clock-balance: clk_core's port registers sit up to 39.4 ps from
+their mean against the specification's 30 ps (sign-off's 50 ps passes),
+which stays in `signoff/pending` after three attempts. `signoff run
+signoff/etu.toml --release` on the same layout also gives SIGNOFF PASS (28
+groups pass, the record among them). No clean-checkout release run has been
+made of this commit and no tag names it: the base route is release 1.0's,
+which no flow input ahead of the ECO has changed since, and the ECO ran on a
+copy of it (runs/eco_estimates.rst).
+
+Release 1.0 (tag `v1.0`, commit 9cc91f3) is the layout of run
+`release-9cc91f3`: `make signoff` from a clean checkout with `build/`
+empty, the whole flow on 14 threads with the ECO stage, then the whole
+sign-off beside every project check, in 245 minutes. It gave SIGNOFF OPEN,
+and `signoff run signoff/etu.toml --release` gave SIGNOFF FAIL on hold
+(-5.9 ps at FF), slew and one clock pin (runs/release.rst, doc/release.rst).
 
 ## Targets and results
 
-The layout, sign-off and project-check figures come from `make signoff`
-in run `release-9cc91f3` (commit 9cc91f3, from a clean checkout; sign-off
-recorded in `runs/signoff.csv`), unless the row names the route before the
-ECO (`route-a644eb6`, flow of commit a644eb6, whose figures the release's
-base route repeats). The bench, coverage and mutant figures come from
-`make function` on commit 8e57cd1, and the same figures from the release
-run's sign-off.
+The layout, sign-off and project-check figures come from run `eco-f107ee6`
+(the ECO and hold stages of commit f107ee6 on the base route of run
+`release-9cc91f3`), signed off with `make signoff SIGNOFF_FLOW=` at commit
+a24bc42 (sign-off recorded in `runs/signoff.csv`), unless the row names the
+route before the ECO (`route-a644eb6`, flow of commit a644eb6, whose figures
+the release's base route repeats). The bench, coverage and mutant figures
+come from `make function` on commit 8e57cd1, and the same figures from that
+sign-off.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +5.5 ps (+1.7 ps before the ECO) | sign-off timing | met |
-| hold, func | slack 0 or more | FF -5.9 ps on 2 SI pins in `u_config`, TT -0.4 ps on 1; SS +3.4 ps | sign-off timing | missed |
-| setup and hold, shift | slack 0 or more | setup +265.8 ps; hold -5.9 ps at FF on the same 2 SI pins; scan inputs met | sign-off timing | hold missed |
-| slew and capacitance | 320 ps, Liberty caps | 3 pins up to 345.8 ps at SS, one at a scan-input hold cell's input; capacitance met | sign-off electrical | missed |
+| setup at SS, func, 5% OCV | slack 0 or more | +4.6 ps (+1.7 ps before the ECO); TT +136.3 ps, FF +194.4 ps | sign-off timing | met |
+| hold, func | slack 0 or more | FF +3.1 ps, TT +5.3 ps, SS +3.5 ps, after 12 launching registers took their RVT twins | sign-off timing | met |
+| setup and hold, shift | slack 0 or more | setup +216.7 ps at SS; hold +3.1 ps at FF, +3.5 ps at SS | sign-off timing | met |
+| slew and capacitance | 320 ps, Liberty caps | worst slew 266.9 ps at SS; capacitance met | sign-off electrical | met |
 | port buffers | every port | all 1,768 ports buffered | sign-off electrical | met |
 | routing rules | no marker | 6 of 6 items pass | sign-off routing | met |
 | DRC | no class beyond a stock block's | 0 violations beyond the stock classes (55 of 275 windows) | sign-off drc | met |
 | LVS | connectivity | 7 of 7 items pass | sign-off lvs | met |
-| static IR drop, sign-off | 2.4% at 1.0 times | 2.19% (15.3 mV), fed at the bump array | sign-off ir | met, estimate |
+| static IR drop, sign-off | 2.4% at 1.0 times | 2.18% (15.3 mV), fed at the bump array | sign-off ir | met, estimate |
 | static IR drop, func | 3% at 1.25 times | VDD 1.30%, VSS 1.45%, 50.1 mW counted (runs/ir_func_map.png) | `make ir-func` | met, estimate |
 | static IR drop, shift | 3% at 1.25 times | VDD 1.11%, VSS 1.26%, 46.1 mW counted (runs/ir_shift_map.png) | `make ir-shift` | met, estimate |
 | die area | at most 25,000 um2 | 24,996.2 um2 | sign-off goals | met |
 | utilization at the floorplan | 52% | 51.78% | `make flow-check` | met |
 | SLVT cells | at most 35% | 0% | `make slvt-share` | met |
-| hold buffers | under 8% of cell area | 6.97% (7,000 cells, 700.1 of 10,041.1 um2); 6.53% before the ECO | `make hold-buffers` | met |
+| hold buffers | under 8% of cell area | 6.89% (6,917 cells, 691.7 of 10,035.1 um2); 6.53% before the ECO | `make hold-buffers` | met |
 | scan chains | within 5% | 16 chains of 842 and 843 flops | flow-check | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,972 bits | `make scan-sim` | met |
 | capture, BIST, four-state, final netlist | as the reference | capture 13,486 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
-| capture-mode timing | gate enables met | +142.6 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 11.1 ps, shift 59.0 ps (extracted) | `make clock-balance` | missed in shift |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 39.5 ps (extracted); sign-off 41.4 ps | `make clock-balance`, sign-off clocks | met at sign-off, missed against 30 ps |
-| clock-pin slew | at most 60 ps at TT | 73.6 ps on one pin, `u_merge.commit_waiting` (60.8 ps before the ECO) | sign-off clocks | missed |
-| sign-off verdict | SIGNOFF PASS | OPEN: 24 groups pass; slack, clocks and electrical open under their pending rows | `make signoff` | open |
-| release verdict | SIGNOFF PASS, nothing open | SIGNOFF FAIL (25 groups pass; slack, clocks and electrical fail on their open items) | `signoff run --release` | missed |
+| capture-mode timing | gate enables met | +143.1 ps | `make capture-timing` | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 11.3 ps; shift 13.2 ps at SS, 16.7 ps at FF (extracted) | `make clock-balance` | met |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 39.4 ps (extracted); sign-off 41.3 ps | `make clock-balance`, sign-off clocks | met at sign-off, missed against 30 ps after three attempts |
+| clock-pin slew | at most 60 ps at TT | 43.9 ps (73.6 ps in the release, now mended by a copy of the leaf buffer at u_merge.commit_waiting) | sign-off clocks | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups pass, no sign-off row in `signoff/pending` | `signoff run --record` | met |
+| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups pass, on this layout (runs/release_verdict_eco-f107ee6.txt); release 1.0 gave SIGNOFF FAIL | `signoff run --release` | met, not a clean-checkout release |
 | global route overflow | 0 | 0 | route-a644eb6 | met |
 | setup after the clock tree | +20 ps at SS | +24.6 ps | route-a644eb6 | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
@@ -72,15 +81,15 @@ run's sign-off.
 | bench runs | all pass | 10 of 10 | `make function` | met |
 | coverage | 90% of lines and branches | 100% and 100% | `make function` | met |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make function` | met |
-| instances | about 49,000 synthesized (the plan, corrected) | 49,048 synthesized cells, buffers and ties aside; 68,228 placed without fill (67,700 before the ECO) | sign-off size, the ECO's log | met; breakdown in the specification, Size |
+| instances | about 49,000 synthesized (the plan, corrected) | 49,048 synthesized cells, buffers and ties aside; 68,157 placed without fill (67,700 before the ECO) | sign-off size; the final database | met; breakdown in the specification, Size |
 
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `release-9cc91f3`, and the hand-off views were built from it and checked
-(`make views-check`), all inside the release run. `make gatesim-selftest` on
-that netlist shows the simulations failing on planted faults, a stuck macro
-among them (runs/gatesim_release-9cc91f3.txt).
+run `eco-f107ee6`, and the hand-off views were built from it and checked
+(`make views-check`), inside that sign-off. `make gatesim-selftest` on the
+same netlist shows the simulations failing on planted faults, a stuck macro
+among them (runs/gatesim_eco-f107ee6.txt).
 
 ## Status
 
@@ -88,33 +97,28 @@ Closed: specification, interface manual and integration notes; message and
 pipeline models; the full RTL at 12 design clocks; the testbench with ten
 passing runs, 100% line and branch coverage and the mutant bars; constraints
 by mode; the flow from synthesis to GDS with scan insertion, clock trees
-balanced from their muxes in both modes, routing, fill and a scripted ECO
-stage; routing, DRC and LVS of the final layout; the hold-buffer share and
-the functional trees' balance; IR drop in both modes with maps; the scan,
-capture, BIST and four-state simulations of the final netlist; the hand-off
-views; `make signoff` as one command, run from a clean checkout in 245
-minutes; release 1.0 (tag `v1.0`) with its notes in doc/release.rst.
+balanced from their muxes in both modes, routing, fill, a scripted ECO stage
+and a stage after its route that mends hold and the shift trees' balance by
+threshold swaps without new wires; sign-off at SIGNOFF PASS on run
+`eco-f107ee6`, every class in func and shift; the hold-buffer share, IR drop
+in both modes with maps, and the balance of the functional and shift trees;
+the scan, capture, BIST and four-state simulations of the final netlist; the
+hand-off views; `make signoff` as one command, run from a clean checkout in
+245 minutes for release 1.0 (tag `v1.0`), with its notes in
+doc/release.rst.
 
-Open, each in `signoff/pending`: hold by 5.9 ps on two SI pins after the
-ECO's route; slew at one clock pin and three other pins; and clock-balance
-in shift (59.0 ps, core0's shift tree) and at the port registers against
-30 ps (39.5 ps; sign-off's 50 ps is met). The release verdict is therefore
-SIGNOFF FAIL (25 groups pass; slack, clocks and electrical fail on their
-open items). The record of the ECO runs is in runs/route_second.rst; the
-release run, the causes read on the ECO's layout and the next steps are in
-runs/release.rst.
-
-Since the release, the ECO balances the shift trees with a measured cell
-(commit 06f8266); no route with it has yet ended. Two further attempts were stopped before sign-off, so
-none of the figures above comes from them. A route of only the changed
-nets, which a second repair round after the route needs, kept most wires
-with pin access after the incremental global route, but the detailed
-router still worked over the whole die and stopped on pins without an
-access point (runs/eco_incremental.rst). Clock nets whose wire slows their
-loads' edges, put on double width and spacing for the clock-pin slew and
-the late port registers, stalled the route near 100 violations: the
-platform allows no double-width wire, and the rule was taken out again
-(runs/eco_wide.rst).
+Open: clk_core's port registers within 30 ps of their mean, the
+specification's target, which `make clock-balance` reads at 39.4 ps
+(sign-off's 50 ps passes). Three attempts are recorded: buffers after the
+early clock gates, double-width clock wires and copies of the slow clock
+buffers at their far loads; what limits it is where the clock-tree step put
+the leaves of u_local_in's lane counters, ahead of the ECO. It stays in
+`signoff/pending`. `signoff run --release` on this layout gives SIGNOFF
+PASS, but no clean-checkout `make signoff` of this commit has been run, so
+no release is tagged on it; release 1.0 stays as recorded, with its
+SIGNOFF FAIL. The ECO runs since the release
+are in runs/eco_incremental.rst, runs/eco_wide.rst and
+runs/eco_estimates.rst.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. The enable fix of commit
@@ -149,8 +153,10 @@ Each check has a self-test that must see it fail on a bad input
 elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 2 h 50 min and 27 GB on 8 threads in run
 `route-a644eb6` and 1 h 48 min and 29 GB on 14 in run `release-9cc91f3`,
-and the ECO's route 1 h 30 min and 30 GB on 14 in the release run. `make signoff SIGNOFF_FLOW=` signs off the
-layout as built, without asking whether the flow's inputs changed.
+and the ECO's route 1 h 30 min and 30 GB on 14 in the release run and
+1 h 10 min and 31 GB on 14 in run `eco-f107ee6`, whose hold stage took 4
+minutes. `make signoff SIGNOFF_FLOW=` signs off the layout as built,
+without asking whether the flow's inputs changed.
 
 ## Documents
 
