@@ -8,6 +8,12 @@ and the bench run, model or flow run that covers it. Bench runs are named by
 their ``+test=`` argument (see the verification plan). Rows whose cover is
 marked "planned" name a run that does not exist yet.
 
+Rows that name run ``eco-f107ee6`` hold for release 1.0 as well: release run
+``release-f2e2bdb``, ``make signoff`` from a clean checkout of commit
+f2e2bdb, built the same final netlist and gave the same sign-off and
+project-check figures, and ran the same simulations of that netlist
+(runs/release.rst).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22

@@ -337,11 +337,16 @@ layout signed off since follow it.
    * - time
      - 2 min 40 s for ``make views views-check`` on 2 threads
 
-``make views`` and ``make views-check`` ran again inside the sign-off of run
-``eco-f107ee6`` (signed off at commit a24bc42, SIGNOFF PASS) and passed:
+``make views`` and ``make views-check`` ran again inside release run
+``release-f2e2bdb`` (``make signoff`` from a clean checkout of commit
+f2e2bdb, SIGNOFF PASS), on the final layout of release 1.0, and passed:
 1,766 signal pin bits, 1,615 on the north edge (``link_in_reset`` among
 them), 114 west and 37 south; ``VDD`` 41 and ``VSS`` 40 shapes on M9; 1,768
 ports in the LEF abstract and in both Liberty models; 1,742
 clock-to-output tables compared, the longest 1,106.5 ps at SS and 588.9 ps
 at FF, and the closest fast to slow ratio 60%, ``clk_core`` to
-``test_bist_fail``, fall. ``make views-selftest`` was not run again.
+``test_bist_fail``, fall. The check's output equals that of run
+``eco-f107ee6`` apart from folder names. ``make
+views-selftest`` then ran in the same checkout on those views, and each of
+its five cases (pin order, missing pin, missing supply, same corner and
+driving cell) failed as expected (runs/gatesim_release-f2e2bdb.txt).

@@ -7,8 +7,8 @@ its long edge to the north. The rules below must be kept by the chip around
 it. The step protocol is free of deadlock and loses no token or credit only
 under these rules.
 
-Figures marked with run ``release-9cc91f3`` come from the layout of release
-1.0, which is not signed off (README, release notes), and those marked
+Figures marked with run ``release-f2e2bdb`` come from the layout of release
+1.0, which signs off (README, release notes), and those marked
 ``route-c188119`` from the first routed layout.
 
 Clocks
@@ -50,9 +50,10 @@ its mux by a buffer chain so that it reaches the mux together with
 mux so that all five trees take the same time from their muxes. The top must
 therefore deliver both pins with the same arrival and build no offset between
 them. The insertion delay that the top's tree must balance against is given on
-the clock pins of the timing models. On run ``release-9cc91f3`` the
-project's ``make clock-balance`` measured the five trees within 11.1 ps of
-each other at SS in func, against its limit of 20 ps.
+the clock pins of the timing models. On run ``release-f2e2bdb`` the
+project's ``make clock-balance`` measured the five trees within 11.3 ps of
+each other at SS in func, and the five shift trees within 13.2 ps at SS and
+16.7 ps at FF, against its limit of 20 ps.
 
 Port timing
 -----------
@@ -198,7 +199,7 @@ check feeds each rail at its own bumps, each taken on the M9 strap of its net
 nearest the bump centre, within the bump's 16 um pad.
 
 The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
-1.0 times. The figures of run ``release-9cc91f3`` are:
+1.0 times. The figures of run ``release-f2e2bdb`` are:
 
 .. list-table::
    :header-rows: 1
@@ -209,14 +210,14 @@ The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
    * - ``make ir-func``
      - 50.1 mW: ``clk_core`` and ``clk_cfg`` with the activity of the
        testbench's workload run, bumps as 16 um pads on M9
-     - ``VDD`` 9.08 mV (1.30%), ``VSS`` 10.17 mV (1.45%) at 1.25 times
+     - ``VDD`` 9.07 mV (1.30%), ``VSS`` 10.17 mV (1.45%) at 1.25 times
    * - ``make ir-shift``
      - 46.1 mW: the shift clocks, ``scan_in`` and every scan flop output at
        0.5 a shift cycle, bumps as above
      - ``VDD`` 7.80 mV (1.11%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
    * - sign-off IR
      - sign-off's own power, fed at the bump centres on M9
-     - 15.3 mV (2.19%) at 1.0 times, against 2.4%
+     - 15.3 mV (2.18%) at 1.0 times, against 2.4%
 
 The drop maps of both modes are kept as ``runs/ir_func_map.png`` and
 ``runs/ir_shift_map.png``. The worst drop lies on the ``VSS`` rail west of
@@ -335,7 +336,7 @@ capture then runs as follows:
 
 The capture is timed as functional mode. The capture control's gate enables
 are timed by the project's capture-mode check (``make capture-timing``),
-which gave +142.6 ps of setup at SS on run ``release-9cc91f3``. The settling
+which gave +143.1 ps of setup at SS on run ``release-f2e2bdb``. The settling
 of ``scan_en`` within the eight cycles is not timed. On that run sign-off's
 slew check finds no clock-gate pin over its limit of 320 ps; the first
 routed layout had the shift enable at up to 373 ps there.
@@ -357,7 +358,7 @@ with a core reset of every unit except the test controller. The result is
 read from ``BIST_STATUS`` (``busy``, ``done``, ``fail`` and the failing
 macros) or from the pins ``test_bist_done`` and ``test_bist_fail``, which hold
 it until the next start or core reset. ``test_bist_fail`` is valid while
-``test_bist_done`` is high. On run ``release-9cc91f3`` BIST ended after 3,856
+``test_bist_done`` is high. On run ``release-f2e2bdb`` BIST ended after 3,856
 cycles from ``BIST_CONTROL`` and 3,854 from the pin, with ``BIST_STATUS`` at
 0x2. Before and after BIST the system must follow the BIST sequence below.
 

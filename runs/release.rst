@@ -1,12 +1,135 @@
-Release run
-===========
+Release runs
+============
+
+Each release run is ``make signoff`` from a clean checkout with ``build/``
+empty, the whole flow and the whole sign-off in one command, followed by
+``signoff run signoff/etu.toml --release``. Run ``release-f2e2bdb`` is
+release 1.0; run ``release-9cc91f3`` is the earlier run, whose release
+verdict failed.
+
+Run release-f2e2bdb
+-------------------
+
+How it was run
+~~~~~~~~~~~~~~
+
+The checkout was a fresh ``git clone`` of commit f2e2bdb into a folder of
+its own, and the command ran with an empty environment apart from ``PATH``,
+``FLOW_HOME`` and ``PYTHON_EXE``, and an empty ``HOME``::
+
+    make signoff FLOW_THREADS=14
+
+The flow ran on 14 threads, the ECO's detailed route on its own pinned 14
+(``ETU_ECO_ROUTE_THREADS``), the sign-off command on 8 and the project's
+checks two at a time on 3 each. Stage ends are the times of the flow's
+logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 01:07:23
+     -
+   * - synthesis
+     - 01:08:55
+     - 2 min
+   * - floorplan, scan insertion, placement
+     - 01:13:23
+     - 4 min
+   * - clock trees
+     - 01:19:01
+     - 6 min
+   * - global route
+     - 01:25:25
+     - 6 min
+   * - detailed route and fill (29.2 GB peak)
+     - 02:52:36
+     - 1 h 27 min
+   * - ECO: extraction, edits, repair and detailed route (74 min, 31.3 GB
+       peak)
+     - 04:21:33
+     - 1 h 29 min
+   * - ECO hold stage: threshold swaps for hold and the shift trees
+     - 04:24:42
+     - 3 min
+   * - finish and GDS
+     - 04:28
+     - 4 min
+   * - sign-off command and the project's checks, side by side
+     - 04:44:50
+     - 16 min
+
+The whole command took 217 minutes, 200 of them in the flow, and 32.1 GB
+at its peak (``runs/signoff_release-f2e2bdb.txt``).
+
+Results
+~~~~~~~
+
+The sign-off command gave **SIGNOFF PASS**, 27 groups passing, and
+``make signoff`` ended with exit status 2 because the project's
+clock-balance check failed on clk_core's port registers (39.4 ps against
+30 ps, the item that ``signoff/pending`` keeps after three attempts). Every
+other project check passed: flow-check, ir-func (1.45%), ir-shift (1.26%),
+slvt-share (0%), hold-buffers (6.89%), capture-timing (+143.1 ps), the
+scan, capture, BIST and four-state simulations of the final netlist, and
+the hand-off views with their check.
+
+The run repeats run ``eco-f107ee6``, which had built its ECO on a copy of
+run ``release-9cc91f3``'s base route:
+
+* the synthesized netlist, the logs of the clock-tree and global-route
+  stages and the ECO's two logs equal those runs' apart from times, sizes
+  and folder names;
+* the final netlist ``6_final.v`` is byte for byte that of run
+  ``eco-f107ee6`` (MD5 073b967248fa036f0e4cf6f7d8f8aa05);
+* sign-off's report equals that of run ``eco-f107ee6`` in every item and
+  figure but the RTL simulation's time and the hashes of files that hold
+  folder names or dates; ``runs/signoff.csv`` was written again unchanged;
+* the path excerpts, the clock-tree summary and the IR excerpts equal those
+  of run ``eco-f107ee6`` apart from folder names.
+
+So the figures of run ``eco-f107ee6`` in the README are this run's. The
+worst paths, the clock-tree summary and the IR excerpts are in
+``runs/paths_release-f2e2bdb.txt``, ``runs/clock_tree_release-f2e2bdb.txt``
+and ``runs/ir_release-f2e2bdb.txt``; the simulations of the final netlist
+and their self-test in ``runs/gatesim_release-f2e2bdb.txt``.
+
+Sign-off's ``lock`` group reads N/A, since the clean checkout has no locked
+copy beside it to compare with; ``make function`` in the working copy runs
+it.
+
+Release verdict
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/etu.toml -j 8 --release`` then ran in the same
+checkout on the same layout, with its own output folder, from 04:45:31 to
+05:02:16 UTC, and ended with exit status 0: **SIGNOFF PASS**, 28 groups
+pass, the ``record`` group among them (20 of 20 items). The verdict lines
+are in ``runs/release_verdict_release-f2e2bdb.txt``. The tag ``v1.0`` is on commit
+f2e2bdb, which the run used.
+
+Beside the verdict run, ``make gatesim-selftest`` and ``make
+views-selftest`` ran in the same checkout on the release's netlist and
+views: each planted fault made its check fail as expected
+(``runs/gatesim_release-f2e2bdb.txt``).
+
+The project target that stays open, clk_core's port registers within 30 ps
+of their mean (39.4 ps), is held by the sign-off command only to its own
+50 ps (41.3 ps there), so neither verdict sees it; ``make signoff`` reports it through
+``make clock-balance`` and ends with a non-zero status.
+
+Run release-9cc91f3
+-------------------
 
 Run ``release-9cc91f3`` is ``make signoff`` from a clean checkout of commit
 9cc91f3 with ``build/`` empty, the whole flow and the whole sign-off in one
 command, followed by ``signoff run signoff/etu.toml --release``.
 
 How it was run
---------------
+~~~~~~~~~~~~~~
 
 The checkout was a fresh ``git clone`` of the repository into a folder of
 its own, and the command ran with an empty environment apart from ``PATH``,
@@ -65,7 +188,7 @@ resized or moved cells. The ECO differs from the one of run
 repair (commit 9cc91f3).
 
 Results
--------
+~~~~~~~
 
 ``make signoff`` gave SIGNOFF OPEN: 24 groups pass, and slack, clocks and
 electrical fail only on items that ``signoff/pending`` lists. Against run
@@ -129,7 +252,7 @@ are in ``runs/paths_release-9cc91f3.txt``,
 the final-netlist simulations in ``runs/gatesim_release-9cc91f3.txt``.
 
 Release verdict
----------------
+~~~~~~~~~~~~~~~
 
 ``signoff run signoff/etu.toml --release -j 8`` then ran on the same
 checkout and layout, with its own output folder, and ended at 13:36 UTC with
@@ -137,10 +260,12 @@ exit status 1: SIGNOFF FAIL, 25 groups pass (the ``record`` group among
 them), and slack, clocks and electrical fail on the same items that
 ``make signoff`` showed as open, since the release bars allow no open item.
 The verdict lines are in ``runs/signoff_release-9cc91f3.txt``. The tag
-``v1.0`` is on commit 9cc91f3, which the run used.
+``v1.0`` was put on commit 9cc91f3, which the run used; it was moved to
+commit f2e2bdb with run ``release-f2e2bdb``, and commit 9cc91f3 now carries
+the tag ``v1.0-rc1``.
 
 What the layout of run eco-f795e8c shows
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release's base route and ECO edits match run ``eco-f795e8c``, so the
 causes below, read on that run's layout with sign-off's extracted
@@ -185,7 +310,7 @@ fix in the release.
   assumed.
 
 Next steps, not yet written
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A detailed route that keeps the wires of every net it is not asked to
   route: each kept net held as a special net with its shapes as special

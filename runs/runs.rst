@@ -123,7 +123,7 @@ with extracted parasitics. Overflow is the global-route total.
      - 68,228
    * - ``eco-f5a88a9``
      - 12
-     - ECO on the release's base route: changed nets on placement estimates, hold after setup, a leaf copy for u_merge.commit_waiting; finish and sign-off
+     - ECO on the base route of ``release-9cc91f3``: changed nets on placement estimates, hold after setup, a leaf copy for u_merge.commit_waiting; finish and sign-off
      - -0.04
      - -0.04
      - -2.3 (FF); +3.5 (SS)
@@ -133,7 +133,17 @@ with extracted parasitics. Overflow is the global-route total.
      - not read
    * - ``eco-f107ee6``
      - 12
-     - ECO on the release's base route with scan-input repeaters and the port budgets read again, then the hold stage's RVT swaps; finish and sign-off (SIGNOFF PASS at commit a24bc42)
+     - ECO on the base route of ``release-9cc91f3`` with scan-input repeaters and the port budgets read again, then the hold stage's RVT swaps; finish and sign-off (SIGNOFF PASS at commit a24bc42)
+     - +4.6
+     - 0
+     - +3.1 (FF); +5.3 (TT); +3.5 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,035.1
+     - 68,157
+   * - ``release-f2e2bdb``
+     - 12
+     - ``make signoff`` from a clean checkout of commit f2e2bdb on 14 threads, release 1.0: the whole flow with the ECO and hold stages, sign-off (SIGNOFF PASS) and every project check; the same final netlist and sign-off figures as ``eco-f107ee6``
      - +4.6
      - 0
      - +3.1 (FF); +5.3 (TT); +3.5 (SS)
@@ -155,19 +165,21 @@ Records
   clock trees balanced from the muxes, and the ECO runs on it:
   ``eco-db2bcb7`` with the six before it, and ``eco-f795e8c`` with the two
   stopped runs before it (``runs/route_second.rst``).
-* ``release-9cc91f3``: ``make signoff`` from a clean checkout, the release
-  verdict, and what the ECO's layout shows of the open items
-  (``runs/release.rst``).
+* ``release-9cc91f3``: ``make signoff`` from a clean checkout of commit
+  9cc91f3, its release verdict (SIGNOFF FAIL), and what the ECO's layout
+  shows of the items it left open (``runs/release.rst``).
 * ``eco-6a0a48b``: the ECO with pin access after the incremental global
   route, in two rounds, stopped after two hours in its first round's
   detailed route; what it showed of the route and of the clock nets that
   the wide rule takes (``runs/eco_incremental.rst``).
 * ``eco-3d199b5``: the one-round ECO with a double-width rule for slow
-  clock wires and the measured shift balance, on the release's base route;
-  its detailed route stalled near 100 violations and was stopped
+  clock wires and the measured shift balance, on the base route of
+  ``release-9cc91f3``; its detailed route stalled near 100 violations and was stopped
   (``runs/eco_wide.rst``).
 * ``eco-f5a88a9`` and ``eco-f107ee6``: the ECO with changed nets read on
   placement estimates, then scan-input repeaters, port budgets read again
   and a stage after the route that mends hold and the shift trees' balance
   by threshold swaps; the second is the layout signed off at SIGNOFF PASS
   (``runs/eco_estimates.rst``).
+* ``release-f2e2bdb``: ``make signoff`` from a clean checkout of commit
+  f2e2bdb, release 1.0, and its release verdict (``runs/release.rst``).

@@ -13,38 +13,38 @@ memory BIST.
 
 ![Routed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Signed off, with one project target open.** The layout of run
-`eco-f107ee6`, the ECO stage of commit f107ee6 on the base route of release
-1.0, gives **SIGNOFF PASS** in `signoff run signoff/etu.toml --record`
-(27 groups pass; commit a24bc42, whose `signoff/pending` holds no sign-off
-row). Setup is met by +4.6 ps at SS and hold by +3.1 ps at FF, in func and
-shift, with no slew, capacitance or clock-pin miss. Every project check
-passes but clock-balance: clk_core's port registers sit up to 39.4 ps from
-their mean against the specification's 30 ps (sign-off's 50 ps passes),
-which stays in `signoff/pending` after three attempts. `signoff run
-signoff/etu.toml --release` on the same layout also gives SIGNOFF PASS (28
-groups pass, the record among them). No clean-checkout release run has been
-made of this commit and no tag names it: the base route is release 1.0's,
-which no flow input ahead of the ECO has changed since, and the ECO ran on a
-copy of it (runs/eco_estimates.rst).
+**Release 1.0: signed off, with one project target open.** Release 1.0
+(tag `v1.0`, commit f2e2bdb) is the layout of run `release-f2e2bdb`:
+`make signoff` from a clean checkout with `build/` empty, the whole flow
+on 14 threads with its ECO and hold stages, then the whole sign-off beside
+every project check, in 217 minutes. The sign-off command gives **SIGNOFF
+PASS** (27 groups pass), and `signoff run signoff/etu.toml --release` on
+the same checkout gives **SIGNOFF PASS** as well (28 groups pass). Setup
+is met by +4.6 ps at SS and hold by +3.1 ps at FF, in func and shift, with
+no slew, capacitance or clock-pin miss. Every project check passes but clock-balance: clk_core's port
+registers sit up to 39.4 ps from their mean against the specification's
+30 ps (sign-off's 50 ps passes), which stays in `signoff/pending` after
+three attempts, so `make signoff` ends with a non-zero status. The run
+repeats run `eco-f107ee6`, the ECO that was first signed off on a copy of
+the earlier release run's base route: the same final netlist, byte for
+byte, and the same sign-off figures (runs/release.rst).
 
-Release 1.0 (tag `v1.0`, commit 9cc91f3) is the layout of run
-`release-9cc91f3`: `make signoff` from a clean checkout with `build/`
-empty, the whole flow on 14 threads with the ECO stage, then the whole
-sign-off beside every project check, in 245 minutes. It gave SIGNOFF OPEN,
-and `signoff run signoff/etu.toml --release` gave SIGNOFF FAIL on hold
-(-5.9 ps at FF), slew and one clock pin (runs/release.rst, doc/release.rst).
+An earlier release run, `release-9cc91f3` on commit 9cc91f3 (now tagged
+`v1.0-rc1`), gave SIGNOFF OPEN, and its release verdict SIGNOFF FAIL on
+hold (-5.9 ps at FF), slew and one clock pin (runs/release.rst,
+doc/release.rst).
 
 ## Targets and results
 
-The layout, sign-off and project-check figures come from run `eco-f107ee6`
-(the ECO and hold stages of commit f107ee6 on the base route of run
-`release-9cc91f3`), signed off with `make signoff SIGNOFF_FLOW=` at commit
-a24bc42 (sign-off recorded in `runs/signoff.csv`), unless the row names the
-route before the ECO (`route-a644eb6`, flow of commit a644eb6, whose figures
-the release's base route repeats). The bench, coverage and mutant figures
-come from `make function` on commit 8e57cd1, and the same figures from that
-sign-off.
+The layout, sign-off and project-check figures come from run
+`release-f2e2bdb` (`make signoff` from a clean checkout of commit f2e2bdb,
+sign-off recorded in `runs/signoff.csv`), whose final netlist and sign-off
+figures equal those of run `eco-f107ee6` (the ECO and hold stages of commit
+f107ee6 on the base route of run `release-9cc91f3`, signed off at commit
+a24bc42), unless the row names the route before the ECO (`route-a644eb6`,
+flow of commit a644eb6, whose figures both base routes repeat). The bench,
+coverage and mutant figures come from `make function` on commit 8e57cd1,
+and the same figures from the release run's sign-off.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -69,9 +69,9 @@ sign-off.
 | capture-mode timing | gate enables met | +143.1 ps | `make capture-timing` | met |
 | phase trees and clk_cfg | within 20 ps in both modes | func 11.3 ps; shift 13.2 ps at SS, 16.7 ps at FF (extracted) | `make clock-balance` | met |
 | port registers | within 30 ps of the mean (sign-off: 50 ps) | 39.4 ps (extracted); sign-off 41.3 ps | `make clock-balance`, sign-off clocks | met at sign-off, missed against 30 ps after three attempts |
-| clock-pin slew | at most 60 ps at TT | 43.9 ps (73.6 ps in the release, now mended by a copy of the leaf buffer at u_merge.commit_waiting) | sign-off clocks | met |
+| clock-pin slew | at most 60 ps at TT | 43.9 ps (73.6 ps in the earlier release run, mended by a copy of the leaf buffer at u_merge.commit_waiting) | sign-off clocks | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups pass, no sign-off row in `signoff/pending` | `signoff run --record` | met |
-| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups pass, on this layout (runs/release_verdict_eco-f107ee6.txt); release 1.0 gave SIGNOFF FAIL | `signoff run --release` | met, not a clean-checkout release |
+| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups pass, on the release layout (runs/release_verdict_release-f2e2bdb.txt); the earlier release run gave SIGNOFF FAIL | `signoff run --release` | passed; the port-register target above stays open, which the command does not judge against 30 ps |
 | global route overflow | 0 | 0 | route-a644eb6 | met |
 | setup after the clock tree | +20 ps at SS | +24.6 ps | route-a644eb6 | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
@@ -86,10 +86,11 @@ sign-off.
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `eco-f107ee6`, and the hand-off views were built from it and checked
-(`make views-check`), inside that sign-off. `make gatesim-selftest` on the
-same netlist shows the simulations failing on planted faults, a stuck macro
-among them (runs/gatesim_eco-f107ee6.txt).
+run `release-f2e2bdb`, and the hand-off views were built from it and checked
+(`make views-check`), inside that run. `make gatesim-selftest` and `make
+views-selftest` in the same checkout afterwards show the simulations and
+the views check failing on planted faults, a stuck macro among them
+(runs/gatesim_release-f2e2bdb.txt, doc/handoff.rst).
 
 ## Status
 
@@ -99,26 +100,24 @@ passing runs, 100% line and branch coverage and the mutant bars; constraints
 by mode; the flow from synthesis to GDS with scan insertion, clock trees
 balanced from their muxes in both modes, routing, fill, a scripted ECO stage
 and a stage after its route that mends hold and the shift trees' balance by
-threshold swaps without new wires; sign-off at SIGNOFF PASS on run
-`eco-f107ee6`, every class in func and shift; the hold-buffer share, IR drop
-in both modes with maps, and the balance of the functional and shift trees;
-the scan, capture, BIST and four-state simulations of the final netlist; the
-hand-off views; `make signoff` as one command, run from a clean checkout in
-245 minutes for release 1.0 (tag `v1.0`), with its notes in
-doc/release.rst.
+threshold swaps without new wires; sign-off at SIGNOFF PASS, every class in
+func and shift; the hold-buffer share, IR drop in both modes with maps, and
+the balance of the functional and shift trees; the scan, capture, BIST and
+four-state simulations of the final netlist; the hand-off views; release
+1.0, `make signoff` as one command from a clean checkout in 217 minutes
+(run `release-f2e2bdb`, tag `v1.0`), with its notes in doc/release.rst.
 
 Open: clk_core's port registers within 30 ps of their mean, the
 specification's target, which `make clock-balance` reads at 39.4 ps
-(sign-off's 50 ps passes). Three attempts are recorded: buffers after the
-early clock gates, double-width clock wires and copies of the slow clock
-buffers at their far loads; what limits it is where the clock-tree step put
-the leaves of u_local_in's lane counters, ahead of the ECO. It stays in
-`signoff/pending`. `signoff run --release` on this layout gives SIGNOFF
-PASS, but no clean-checkout `make signoff` of this commit has been run, so
-no release is tagged on it; release 1.0 stays as recorded, with its
-SIGNOFF FAIL. The ECO runs since the release
-are in runs/eco_incremental.rst, runs/eco_wide.rst and
-runs/eco_estimates.rst.
+(sign-off's 50 ps passes at 41.3 ps). Three attempts are recorded: buffers
+after the early clock gates, double-width clock wires and copies of the
+slow clock buffers at their far loads; what limits it is where the
+clock-tree step put the leaves of u_local_in's lane counters, ahead of the
+ECO. It stays in `signoff/pending`, and `make signoff` ends with a non-zero
+status on it. The sign-off command holds these registers to its own 50 ps,
+not to 30 ps, so its release verdict does not see this target. The ECO
+runs since the earlier release run are in runs/eco_incremental.rst,
+runs/eco_wide.rst and runs/eco_estimates.rst.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. The enable fix of commit
@@ -152,11 +151,11 @@ Each check has a self-test that must see it fail on a bad input
 `views-selftest`, `flow-check-selftest`). `build/` may be a link to a folder
 elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 2 h 50 min and 27 GB on 8 threads in run
-`route-a644eb6` and 1 h 48 min and 29 GB on 14 in run `release-9cc91f3`,
-and the ECO's route 1 h 30 min and 30 GB on 14 in the release run and
-1 h 10 min and 31 GB on 14 in run `eco-f107ee6`, whose hold stage took 4
-minutes. `make signoff SIGNOFF_FLOW=` signs off the layout as built,
-without asking whether the flow's inputs changed.
+`route-a644eb6` and 1 h 27 min and 29 GB on 14 in run `release-f2e2bdb`,
+and the ECO's route 1 h 14 min and 31 GB on 14 in that run, whose hold
+stage took 3 minutes; the whole `make signoff` peaked at 32 GB. `make
+signoff SIGNOFF_FLOW=` signs off the layout as built, without asking
+whether the flow's inputs changed.
 
 ## Documents
 
