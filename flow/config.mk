@@ -9,7 +9,8 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(ETU_VERILOG)
 export SDC_FILE = $(ETU_ROOT)/flow/sdc.tcl
 
-# RVT is loaded only for the driving cell that the SDC names. flow.mk puts
+# RVT is loaded for the driving cell that the SDC names and for the
+# threshold swaps of the ECO's hold stage (flow/eco_hold.tcl). flow.mk puts
 # every RVT cell in DONT_USE_CELLS, which leaves mapping and repair to LVT.
 export ASAP7_USE_VT = LVT RVT
 
