@@ -177,6 +177,13 @@ What the models leave out:
 - The dependence of a check on the input transition. The checks are scalars.
 - Exact SRAM timing. The macros have a typical view only, so every arc
   through them is an estimate.
+- The block's paths between its own registers. Their margins are small:
+  hold +3.1 ps at FF and setup +4.6 ps at SS in func (sign-off of run
+  ``release-f2e2bdb``). A top that times the block flat, with its SPEF
+  beside the top's own, reads these paths with the top's clock arrival and
+  port drivers, and its hold can come out a few ps lower than the block's
+  own sign-off. Such a run must check the block's internal hold as well;
+  nothing here has run the block inside a top.
 
 The models' SDC, ``sdc/timing_model.sdc``, is written by
 ``scripts/views/views_sdc.py`` from ``constraints/func.sdc`` whenever that

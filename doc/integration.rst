@@ -398,3 +398,11 @@ from the clock pin and already contains the block's tree. They leave out
 shift and capture, on-chip variation, clock uncertainty (the 20 ps bound
 above included) and the SRAMs' derate, which the top must apply itself. The
 hand-off manual gives the details (Hand-off views, section Timing models).
+
+The models hold no path between the block's own registers, whose margins
+are small: hold +3.1 ps at FF and setup +4.6 ps at SS in func (run
+``release-f2e2bdb``). A flat timing run of the top, with the block's SPEF
+beside the top's, can read hold inside the block a few ps lower than the
+block's own sign-off, since its clock arrives through the top's tree and
+its ports see the top's drivers. Check the block's internal hold in that
+run as well. The block has not been timed inside a top here.

@@ -123,6 +123,16 @@ The sign-off command holds these registers to its own 50 ps, not to the
 specification's 30 ps, so its release verdict does not see this item; ``make signoff`` reports it and
 ends with a non-zero status.
 
+Weaknesses
+----------
+
+- The margins of the release layout are small: hold +3.1 ps at FF and
+  setup +4.6 ps at SS in func. A flat timing run of a top can read the
+  block's internal hold a few ps lower than the block's own sign-off. The
+  integration notes (section Timing model) ask the top to check it; the
+  block has not been timed inside a top.
+- Every power and IR figure is an estimate (see above).
+
 Hand-off
 --------
 
