@@ -100,6 +100,7 @@ source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
+puts "eco: [etu_branch_split 100.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
 
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
@@ -213,6 +214,16 @@ proc eco_estimate_net { net } {
 # the edits through the database left nets marked for an update that the
 # repair does not make; est::estimate_parasitic_net stopped on signal 11
 # with no estimate made before it.
+#
+# Clock nets are estimated on M5, as the clock-tree step estimates them
+# (flow/cts.tcl), not on the platform's 51 ohm/um. On the base route of run
+# release-f2e2bdb the platform's figure read the wire and buffer from the
+# input of clkbuf_3_5_0_clk_group0_regs to a far leaf buffer at 79.1 ps and
+# to a near one at 58.6 ps, where the extraction reads 66.3 and 41.2 ps and
+# M5 53.2 and 43.1 ps. A branch split (flow/eco_clocks.tcl) changes the
+# parent net of a quarter of a tree, and the platform's figure put those
+# registers about 30 ps late for the repair.
+set_wire_rc -clock -layer M5
 eco_step estimate_parasitics -placement
 eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 set edited_nets 0
@@ -299,10 +310,11 @@ eco_step repair_timing_helper -hold
 # The hold buffers load nets that the slew repair has passed.
 eco_step repair_design_helper
 eco_figures repaired
+etu_port_report repaired clk_core {link* local_* cfg_*}
 
 if { [env_var_exists_and_non_empty ETU_ECO_PREVIEW] } {
   puts "eco: preview ends after the repair, on extraction and estimates"
-  return
+  exit 0
 }
 
 # shift trees

@@ -476,6 +476,14 @@ proc etu_port_report {label clock patterns} {
   }
   puts [format "eco_clocks: ports %s: %d %s registers, mean %.1f ps, earliest %.1f ps, latest +%.1f ps" \
     $label [llength $arrivals] $clock $mean $early $late]
+  # the clock nets of the registers at both ends, for the log
+  set ordered [lsort -real -index 1 $arrivals]
+  set ends [concat [lrange $ordered 0 2] [lrange $ordered end-4 end]]
+  foreach entry $ends {
+    lassign $entry pin arrival
+    puts [format "eco_clocks: ports %s: %+.1f ps %s on %s" $label [expr {$arrival - $mean}] \
+      [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+  }
   return [list $mean $arrivals]
 }
 
@@ -556,9 +564,10 @@ proc etu_clock_slew_repair {limit_ps} {
 # centre, so that they stay at the same depth of the tree. Returns the
 # number of copies.
 
-proc etu_leaf_split {limit_ps} {
-  set block [ord::get_db_block]
-  set copies 0
+# the tree builder's buffers with their output and input nets, as a flat
+# list of inst net parent
+proc etu_tree_buffers {} {
+  set buffers {}
   foreach cell [get_cells -quiet {clkbuf_*}] {
     set inst [sta::sta_to_db_inst $cell]
     set output [$inst findITerm Y]
@@ -567,49 +576,154 @@ proc etu_leaf_split {limit_ps} {
     set net [$output getNet]
     set parent [$input getNet]
     if {$net eq "NULL" || $parent eq "NULL"} continue
-    set far {}
-    set registers 0
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set load [$iterm getInst]
-      set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-      if {![get_property $pin is_register_clock]} {
-        set leaf 0
-        break
-      }
+    lappend buffers $inst $net $parent
+  }
+  return $buffers
+}
+
+# The loads of a tree buffer's net, read on the clock pins that it drives:
+# {registers loads far}, where registers counts the register clock pins,
+# loads every input pin, and far lists {iterm slew} for those over the limit
+# at SS.
+proc etu_net_loads {net limit_ps} {
+  set registers 0
+  set loads 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set load [$iterm getInst]
+    set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    incr loads
+    if {[get_property $pin is_register_clock]} {
       incr registers
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} {
-        error "eco_clocks: no slew at [get_full_name $pin]"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "eco_clocks: no slew at [get_full_name $pin]"
+    }
+    if {$slew > $limit_ps} {
+      lappend far [list $iterm $slew]
+    }
+  }
+  return [list $registers $loads $far]
+}
+
+# the centre of the far loads, in database units
+proc etu_far_centre {far} {
+  set xs 0
+  set ys 0
+  foreach item $far {
+    lassign [[[lindex $item 0] getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  return [list [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]]
+}
+
+# A copy of a tree buffer, driven from its parent net and placed at x y,
+# takes the far loads. Returns the copy's name.
+proc etu_split_copy {inst parent far x y} {
+  set block [ord::get_db_block]
+  set net [[$inst findITerm Y] getNet]
+  set name [$inst getName]_split
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_out]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach item $far {
+    lassign $item iterm slew
+    $iterm disconnect
+    $iterm connect $copy_net
+    puts [format "eco_clocks: %s/%s at %.1f ps moves from %s to %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $slew [$net getName] $name]
+  }
+  return $name
+}
+
+proc etu_leaf_split {limit_ps} {
+  set copies 0
+  foreach {inst net parent} [etu_tree_buffers] {
+    lassign [etu_net_loads $net $limit_ps] registers loads far
+    if {$registers != $loads || [llength $far] == 0 || [llength $far] == $registers} continue
+    etu_split_copy $inst $parent $far {*}[etu_far_centre $far]
+    incr copies
+  }
+  return $copies
+}
+
+# Branch splits
+#
+# The tree builder can hang a cluster of leaf buffers far from the branch
+# buffer that drives them. In run release-f2e2bdb clkbuf_3_5_0_clk_group0_regs
+# (BUFx16f after the resize above, at x 113 um) drove two leaf buffers near
+# it and five at x 175 to 179 um over about 100 um of wire: their inputs saw
+# 115 to 121 ps of slew at SS, 38.7 ps of wire delay, and the leaf buffers
+# took 50.7 ps where a sharp edge gives about 28. The 37 registers below
+# them, u_local_in's lane counters among them, were the latest port
+# registers at +39.4 ps from the mean against the specification's 30 ps.
+# A copy of the branch buffer at the far loads (an earlier trial) leaves the
+# whole wire on the parent net and read later still. Here the far loads of a
+# branch net, those that see more than the given slew at SS, move to a copy
+# of its buffer, driven from the same parent net and placed halfway between
+# the parent's driver and the far loads' centre, so that the wire is cut in
+# two about equal parts and the loads stay at the same depth of the tree.
+# Leaf nets, whose loads are registers, are left to the leaf splits above.
+# A split makes its far registers earlier, so it is made only where one of
+# the far leaf buffers clocks a port register more than late_ps after the
+# port registers' mean: on the same base route a second branch net with far
+# loads over 100 ps (clkbuf_2_2__f_clk_group3_regs) clocks u_barrier's edge
+# registers, which sit near the mean and would move towards the early end.
+# Returns the number of copies.
+
+proc etu_branch_split {limit_ps late_ps clock patterns} {
+  set block [ord::get_db_block]
+  lassign [etu_port_report "before the branch splits" $clock $patterns] mean arrivals
+  set late [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival - $mean > $late_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set late [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+  }
+  set copies 0
+  foreach {inst net parent} [etu_tree_buffers] {
+    set parent_driver "NULL"
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
       }
-      if {$slew > $limit_ps} {
-        lappend far [list $iterm $slew]
+    }
+    if {$parent_driver eq "NULL"} continue
+    lassign [etu_net_loads $net $limit_ps] registers loads far
+    if {$registers > 0 || [llength $far] == 0 || [llength $far] == $loads} continue
+    set late_registers 0
+    foreach item $far {
+      set leaf_output [[[lindex $item 0] getInst] findITerm Y]
+      if {$leaf_output eq "NULL" || [$leaf_output getNet] eq "NULL"} continue
+      foreach iterm [[$leaf_output getNet] getITerms] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $late $name]} {
+          incr late_registers
+        }
       }
     }
-    if {!$leaf || [llength $far] == 0 || [llength $far] == $registers} continue
-    set xs 0
-    set ys 0
-    foreach item $far {
-      lassign [[[lindex $item 0] getInst] getLocation] x y
-      incr xs $x
-      incr ys $y
+    if {$late_registers == 0} {
+      puts [format "eco_clocks: %s: %d of %d loads over %.1f ps, but no port register more than %.1f ps late below them; left as it is" \
+        [$inst getName] [llength $far] $loads $limit_ps $late_ps]
+      continue
     }
-    set name [$inst getName]_split
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block ${name}_out]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $parent
-    [$copy findITerm Y] connect $copy_net
-    $copy setLocation [expr {$xs / [llength $far]}] [expr {$ys / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    foreach item $far {
-      lassign $item iterm slew
-      $iterm disconnect
-      $iterm connect $copy_net
-      puts [format "eco_clocks: %s/%s at %.1f ps moves from %s to %s" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $slew [$net getName] $name]
-    }
+    lassign [etu_far_centre $far] fx fy
+    lassign [$parent_driver getLocation] px py
+    set x [expr {($px + $fx) / 2}]
+    set y [expr {($py + $fy) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "eco_clocks: %s: %d of %d loads over %.1f ps, %d late port registers below them, move to a copy at (%.1f, %.1f) um" \
+      [$inst getName] [llength $far] $loads $limit_ps $late_registers [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    etu_split_copy $inst $parent $far $x $y
     incr copies
   }
   return $copies
