@@ -115,6 +115,10 @@ export ETU_ECO_SWAP_SETUP_FLOOR = 2
 # specification's 20 ps; the margin is for the fast corner, which the stage
 # does not read.
 export ETU_ECO_SHIFT_TARGET = 15
+# The stage then brings clk_core's port registers within this many ps of
+# their mean at both corners by RVT swaps of tree buffers above early ones
+# (flow/eco_clocks.tcl), against the specification's 30 ps.
+export ETU_ECO_PORT_TARGET = 27
 # The ECO routes the changed nets again (flow/eco.tcl), on 14 threads to
 # leave one core free.
 export ETU_ECO_ROUTE_THREADS = 14

@@ -428,13 +428,11 @@ proc etu_port_clock_pins {patterns} {
   return [dict values $pins]
 }
 
-# the clock gate above a register clock pin, through buffers, or NULL
-proc etu_gate_above {pin} {
-  set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    return "NULL"
-  }
-  set net [$clock_pin getNet]
+# the cells that drive a register clock pin's clock, nearest first, through
+# buffers, hold buffers and clock gates, up to the clock mux
+proc etu_clock_drivers {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set drivers {}
   for {set level 0} {$level < 40 && $net ne "NULL"} {incr level} {
     set upstream "NULL"
     foreach other [$net getITerms] {
@@ -442,12 +440,28 @@ proc etu_gate_above {pin} {
       set driver [$other getInst]
       set master [[$driver getMaster] getName]
       if {[string match ICG* $master]} {
-        return $driver
+        lappend drivers $driver
+        set upstream [[$driver findITerm CLK] getNet]
       } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend drivers $driver
         set upstream [[$driver findITerm A] getNet]
       }
     }
     set net $upstream
+  }
+  return $drivers
+}
+
+# the clock gate above a register clock pin, through buffers, or NULL; a
+# cell without a CLK pin has none
+proc etu_gate_above {pin} {
+  if {[[[sta::sta_to_db_pin $pin] getInst] findITerm CLK] eq "NULL"} {
+    return "NULL"
+  }
+  foreach driver [etu_clock_drivers $pin] {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
   }
   return "NULL"
 }
@@ -727,6 +741,125 @@ proc etu_branch_split {limit_ps late_ps clock patterns} {
     incr copies
   }
   return $copies
+}
+
+# Port registers after the route, by threshold swaps
+#
+# On the layout of run release-6c40210 the branch split above brought
+# u_local_in's lane counters from +39.4 to within +20 ps of the mean, and
+# the latest port registers were then those of gen_link[4]'s gated flit
+# clock at +30.8 ps at SS (17.3 ps at FF), against the specification's
+# 30 ps. No wire is changed after the route, and the libraries hold no
+# faster twin of the LVT buffers that the flow loads, so the late end is
+# brought in by moving the mean: tree buffers whose port registers are all
+# early take their RVT twin, whose pins and outline are those of the LVT
+# cell. Each candidate buffer is scored by how early its port registers
+# are in sum; a buffer with any port register less than 10 ps before the
+# mean below it is left alone, so that no register is pushed towards the
+# late end. Swaps are tried in score order, each read on the extraction at
+# both corners, and kept only if they narrow the worst distance from the
+# mean and leave setup at SS at or above the floor and hold at FF at or
+# above the lower of its value before and the margin. The stage stops when
+# the worst distance is within the target.
+
+# port-register arrivals at both corners: {slow fast}, each a list of
+# {pin arrival_ps}
+proc etu_port_arrivals {clock patterns} {
+  sta::worst_slack_cmd max
+  set slow {}
+  set fast {}
+  foreach pin [etu_port_clock_pins $patterns] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock slow] || ![dict exists $times $clock fast]} continue
+    lappend slow [list $pin [expr {[dict get $times $clock slow] * 1e12}]]
+    lappend fast [list $pin [expr {[dict get $times $clock fast] * 1e12}]]
+  }
+  if {[llength $slow] == 0} {
+    error "eco_clocks: no $clock port register"
+  }
+  return [list $slow $fast]
+}
+
+# the worst distance from the mean over both corners, and the slow mean
+proc etu_port_worst {arrivals} {
+  set worst 0.0
+  set means {}
+  foreach corner $arrivals {
+    set total 0.0
+    foreach entry $corner {
+      set total [expr {$total + [lindex $entry 1]}]
+    }
+    set mean [expr {$total / [llength $corner]}]
+    lappend means $mean
+    foreach entry $corner {
+      set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+    }
+  }
+  return [list $worst [lindex $means 0]]
+}
+
+
+proc etu_port_swap {target_ps clock patterns setup_floor hold_margin} {
+  set slow_corner [lindex $::env(CORNERS) 0]
+  set fast_corner [lindex $::env(CORNERS) end]
+  set arrivals [etu_port_arrivals $clock $patterns]
+  lassign [etu_port_worst $arrivals] worst mean
+  puts [format "eco_clocks: port registers: worst %.1f ps from the mean, target %.1f ps" $worst $target_ps]
+  if {$worst <= $target_ps} {
+    return 0
+  }
+  # candidates: buffers with only early port registers below them
+  set sums [dict create]
+  set latest [dict create]
+  foreach entry [lindex $arrivals 0] {
+    lassign $entry pin arrival
+    set offset [expr {$arrival - $mean}]
+    foreach inst [etu_clock_drivers $pin] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set name [$inst getName]
+      if {![dict exists $sums $name]} {
+        dict set sums $name 0.0
+      }
+      dict set sums $name [expr {[dict get $sums $name] + $offset}]
+      if {![dict exists $latest $name] || $offset > [dict get $latest $name]} {
+        dict set latest $name $offset
+      }
+    }
+  }
+  set candidates {}
+  dict for {name sum} $sums {
+    if {[dict get $latest $name] > -10.0} continue
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+    if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]] == 0} continue
+    lappend candidates [list $name $base $sum]
+  }
+  set candidates [lsort -real -index 2 $candidates]
+  # slacks in the SDC's unit, ps
+  set hold_floor [expr {min([sta::worst_slack -corner $fast_corner -min], $hold_margin)}]
+  set swaps 0
+  foreach candidate $candidates {
+    lassign $candidate name base sum
+    set cell [get_cells $name]
+    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
+    lassign [etu_port_worst [etu_port_arrivals $clock $patterns]] trial
+    set setup [sta::worst_slack -corner $slow_corner -max]
+    set hold [sta::worst_slack -corner $fast_corner -min]
+    if {$trial < $worst && $setup >= $setup_floor && $hold >= $hold_floor} {
+      puts [format "eco_clocks: %s to RVT (port registers %.1f ps early in sum): worst %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
+        $name [expr {-$sum}] $worst $trial $setup $hold]
+      set worst $trial
+      incr swaps
+      if {$worst <= $target_ps} break
+    } else {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+      puts [format "eco_clocks: %s to RVT read worst %.1f ps, setup %.1f ps, hold %.1f ps; undone" \
+        $name $trial $setup $hold]
+    }
+  }
+  sta::worst_slack_cmd max
+  puts [format "eco_clocks: port registers after %d swaps: worst %.1f ps from the mean" $swaps $worst]
+  return $swaps
 }
 
 # Shift trees after the route, by threshold swaps

@@ -108,6 +108,7 @@ eco_hold_note $log "$swaps registers swapped to RVT"
 # shift trees (flow/eco_clocks.tcl)
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 eco_hold_note $log "[etu_shift_swap $::env(ETU_ECO_SHIFT_TARGET)] shift-tree buffers swapped to RVT"
+eco_hold_note $log "[etu_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $floor $margin] port-register tree buffers swapped to RVT"
 close $log
 
 eco_figures swapped
