@@ -14,6 +14,10 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
+Run ``eco-486c297`` on the head of main (runs/eco_port.rst) changes none of
+these rows' outcomes: it meets every timing, clock and project check that
+they cite, with setup +5.4 ps at SS and hold +3.0 ps at FF.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22

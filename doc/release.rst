@@ -123,6 +123,30 @@ The sign-off command holds these registers to its own 50 ps, not to the
 specification's 30 ps, so its release verdict does not see this item; ``make signoff`` reports it and
 ends with a non-zero status.
 
+After release 1.0
+-----------------
+
+The open item above is met on the head of main, in a layout that no tag
+names yet (runs/eco_port.rst):
+
+- Commit 6c40210 splits, in the ECO before its route, the clock branch
+  whose far leaf buffers clock u_local_in's lane counters. ``make
+  signoff`` from a clean checkout of it (run ``release-6c40210``, 222
+  minutes on 14 threads) gave SIGNOFF PASS and the release verdict SIGNOFF
+  PASS, with every project check passing but clock-balance: the port
+  registers at 30.8 ps at SS, the latest now gen_link[4]'s gated flit
+  clock (runs/release.rst).
+- Commit 486c297 adds RVT swaps of tree buffers above early port registers
+  to the ECO's hold stage. That stage on the ECO result of run
+  ``release-6c40210``, with the finish and GDS (run ``eco-486c297``),
+  signed off by ``make signoff SIGNOFF_FLOW=`` in a clone of commit 486c297,
+  gave SIGNOFF PASS and passed every project check: the port registers
+  within 28.9 ps of their mean at SS and 16.7 ps at FF.
+
+``signoff/pending`` is now empty. A clean-checkout ``make signoff`` of the
+head of main, its release verdict and a new tag are still to be made, so
+release 1.0 stays commit f2e2bdb.
+
 Weaknesses
 ----------
 

@@ -5,7 +5,87 @@ Each release run is ``make signoff`` from a clean checkout with ``build/``
 empty, the whole flow and the whole sign-off in one command, followed by
 ``signoff run signoff/etu.toml --release``. Run ``release-f2e2bdb`` is
 release 1.0; run ``release-9cc91f3`` is the earlier run, whose release
-verdict failed.
+verdict failed; run ``release-6c40210`` is a later one, with the ECO's
+branch split, on which the port registers missed the specification's
+30 ps by 0.8 ps.
+
+Run release-6c40210
+-------------------
+
+Run ``release-6c40210`` is ``make signoff`` from a clean checkout of commit
+6c40210, which adds the ECO's branch split for far leaf buffers of late port
+registers (runs/eco_port.rst), run as the one for release 1.0 below: a fresh
+``git clone`` into a folder of its own, an empty environment apart from
+``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``, and::
+
+    make signoff FLOW_THREADS=14
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 06:23:29
+     -
+   * - synthesis
+     - 06:24:39
+     - 1 min
+   * - floorplan, scan insertion, placement
+     - 06:30:36
+     - 6 min
+   * - clock trees
+     - 06:37:34
+     - 7 min
+   * - global route
+     - 06:44:27
+     - 7 min
+   * - detailed route and fill (29.4 GB peak)
+     - 08:17:18
+     - 1 h 33 min
+   * - ECO: extraction, edits, repair and detailed route (76 min, 31.9 GB
+       peak)
+     - 09:44:34
+     - 1 h 27 min
+   * - ECO hold stage
+     - 09:47:25
+     - 3 min
+   * - finish and GDS
+     - 09:50:29
+     - 3 min
+   * - sign-off command and the project's checks, side by side
+     - 10:06:18
+     - 16 min
+
+The whole command took 222 minutes, 207 of them in the flow. The global
+route's guides of the base route are byte for byte those of run
+``release-f2e2bdb``, so the base route is that run's; the ECO differs.
+
+Results (``runs/signoff_release-6c40210.txt``,
+``runs/paths_release-6c40210.txt``, ``runs/clock_tree_release-6c40210.txt``,
+``runs/ir_release-6c40210.txt``): the sign-off command gave **SIGNOFF
+PASS**, 27 groups passing, with setup +5.4 ps at SS (TT +139.6 ps, FF
++198.9 ps), shift setup +221.2 ps, hold +3.0 ps at FF, +5.9 ps at TT and
++3.4 ps at SS in both modes, worst slew 270.8 ps at SS, clock-pin slew
+43.9 ps at TT, clk_core's port registers within 32.2 ps of their mean at SS
+against its 50 ps, and IR 2.18%. Of the project's checks every one passed
+but clock-balance: hold-buffers 6.89%, ir-func 1.45%, ir-shift 1.26%,
+slvt-share 0%, capture-timing +142.4 ps, flow-check, the four simulations
+of the final netlist, views and views-check. clock-balance read the trees
+within 11.7 ps in func and 16.9 ps in shift at FF (13.2 ps at SS), and
+clk_core's port registers within 30.8 ps of their mean at SS against the
+specification's 30 ps (17.3 ps at FF, from 36.8 ps): u_local_in's lane
+counters are no longer the latest, gen_link[4]'s gated flit clock is, at
++30.8 ps. So ``make signoff`` ended with exit status 2. The ECO's hold
+stage swapped 25 launching registers to RVT (hold -3.2 ps to +3.0 ps at FF)
+and four shift-tree buffers.
+
+``signoff run signoff/etu.toml -j 8 --release`` in the same checkout, from
+10:08:36 to 10:23:01 UTC, gave **SIGNOFF PASS**, 28 groups passing
+(``runs/release_verdict_release-6c40210.txt``). The simulation and views
+self-tests were not run again on this layout. No tag names commit 6c40210:
+release 1.0 stays on commit f2e2bdb.
 
 Run release-f2e2bdb
 -------------------

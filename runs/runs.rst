@@ -152,6 +152,27 @@ with extracted parasitics. Overflow is the global-route total.
      - 10,035.1
      - 68,157
 
+   * - ``release-6c40210``
+     - 12
+     - ``make signoff`` from a clean checkout of commit 6c40210 on 14 threads, with the ECO's branch split: sign-off SIGNOFF PASS, release verdict SIGNOFF PASS; every project check but clock-balance (port registers 30.8 ps against 30 ps)
+     - +5.4
+     - 0
+     - +3.0 (FF); +5.9 (TT); +3.4 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,034.9
+     - not counted
+   * - ``eco-486c297``
+     - 12
+     - the hold stage of commit 486c297 (port-register swaps) on the ECO result of ``release-6c40210``, finish and GDS; ``make signoff SIGNOFF_FLOW=``: SIGNOFF PASS and every project check (port registers 28.9 ps)
+     - +5.4
+     - 0
+     - +3.0 (FF); +5.6 (TT); +3.4 (SS)
+     - 0 (incremental)
+     - 0 (router); sign-off routing, drc and lvs pass
+     - 10,034.9
+     - not counted
+
 Records
 -------
 
@@ -183,3 +204,7 @@ Records
   (``runs/eco_estimates.rst``).
 * ``release-f2e2bdb``: ``make signoff`` from a clean checkout of commit
   f2e2bdb, release 1.0, and its release verdict (``runs/release.rst``).
+* ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
+  late port registers, from a clean checkout, and the threshold swaps of
+  the hold stage that bring them within the specification's 30 ps
+  (``runs/release.rst``, ``runs/eco_port.rst``).

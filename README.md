@@ -13,7 +13,7 @@ memory BIST.
 
 ![Routed ETU at 12 design clocks: the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Release 1.0: signed off, with one project target open.** Release 1.0
+**Release 1.0: signed off, with one project target open in it.** Release 1.0
 (tag `v1.0`, commit f2e2bdb) is the layout of run `release-f2e2bdb`:
 `make signoff` from a clean checkout with `build/` empty, the whole flow
 on 14 threads with its ECO and hold stages, then the whole sign-off beside
@@ -23,11 +23,28 @@ the same checkout gives **SIGNOFF PASS** as well (28 groups pass). Setup
 is met by +4.6 ps at SS and hold by +3.1 ps at FF, in func and shift, with
 no slew, capacitance or clock-pin miss. Every project check passes but clock-balance: clk_core's port
 registers sit up to 39.4 ps from their mean against the specification's
-30 ps (sign-off's 50 ps passes), which stays in `signoff/pending` after
-three attempts, so `make signoff` ends with a non-zero status. The run
+30 ps (sign-off's 50 ps passes), which stayed open after three attempts,
+so `make signoff` ended with a non-zero status. The run
 repeats run `eco-f107ee6`, the ECO that was first signed off on a copy of
 the earlier release run's base route: the same final netlist, byte for
 byte, and the same sign-off figures (runs/release.rst).
+
+**After release 1.0: the last target met on the head of main, not yet
+released.** The ECO of commit 6c40210 splits the slow clock branch above
+those registers, and the ECO's hold stage of commit 486c297 then moves
+their mean by threshold swaps of 18 tree buffers. `make signoff` from a
+clean checkout of commit 6c40210 (run `release-6c40210`, 222 minutes) gave
+SIGNOFF PASS and the release verdict SIGNOFF PASS, with the port registers
+at 30.8 ps. The hold stage of commit 486c297 on that run's ECO result (run
+`eco-486c297`, signed off by `make signoff SIGNOFF_FLOW=` in a clone of
+that commit) gives SIGNOFF PASS with every project check passing,
+clock-balance among them: the port registers lie within 28.9 ps of their
+mean at SS and 16.7 ps at FF against 30 ps (runs/eco_port.rst). No
+clean-checkout `make signoff` of commit 486c297 has been run yet, so
+release 1.0 stays the release. The table below gives release 1.0's
+figures; its port-register row gives this run's as well, and the run's
+other figures (setup at SS and hold at each corner within 1 ps of release 1.0's) are in
+runs/eco_port.rst.
 
 An earlier release run, `release-9cc91f3` on commit 9cc91f3 (now tagged
 `v1.0-rc1`), gave SIGNOFF OPEN, and its release verdict SIGNOFF FAIL on
@@ -38,7 +55,8 @@ doc/release.rst).
 
 The layout, sign-off and project-check figures come from run
 `release-f2e2bdb` (`make signoff` from a clean checkout of commit f2e2bdb,
-sign-off recorded in `runs/signoff.csv`), whose final netlist and sign-off
+sign-off excerpt in `runs/signoff_release-f2e2bdb.txt`; `runs/signoff.csv`
+now holds the record of run `eco-486c297`), whose final netlist and sign-off
 figures equal those of run `eco-f107ee6` (the ECO and hold stages of commit
 f107ee6 on the base route of run `release-9cc91f3`, signed off at commit
 a24bc42), unless the row names the route before the ECO (`route-a644eb6`,
@@ -68,7 +86,7 @@ and the same figures from the release run's sign-off.
 | capture, BIST, four-state, final netlist | as the reference | capture 13,486 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
 | capture-mode timing | gate enables met | +143.1 ps | `make capture-timing` | met |
 | phase trees and clk_cfg | within 20 ps in both modes | func 11.3 ps; shift 13.2 ps at SS, 16.7 ps at FF (extracted) | `make clock-balance` | met |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 39.4 ps (extracted); sign-off 41.3 ps | `make clock-balance`, sign-off clocks | met at sign-off, missed against 30 ps after three attempts |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | release 1.0: 39.4 ps (extracted), sign-off 41.3 ps; `eco-486c297` (commit 486c297): 28.9 ps at SS, 16.7 ps at FF, sign-off 32.0 ps | `make clock-balance`, sign-off clocks | met on `eco-486c297`; missed in release 1.0 |
 | clock-pin slew | at most 60 ps at TT | 43.9 ps (73.6 ps in the earlier release run, mended by a copy of the leaf buffer at u_merge.commit_waiting) | sign-off clocks | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups pass, no sign-off row in `signoff/pending` | `signoff run --record` | met |
 | release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups pass, on the release layout (runs/release_verdict_release-f2e2bdb.txt); the earlier release run gave SIGNOFF FAIL | `signoff run --release` | passed; the port-register target above stays open, which the command does not judge against 30 ps |
@@ -107,17 +125,20 @@ four-state simulations of the final netlist; the hand-off views; release
 1.0, `make signoff` as one command from a clean checkout in 217 minutes
 (run `release-f2e2bdb`, tag `v1.0`), with its notes in doc/release.rst.
 
-Open: clk_core's port registers within 30 ps of their mean, the
-specification's target, which `make clock-balance` reads at 39.4 ps
-(sign-off's 50 ps passes at 41.3 ps). Three attempts are recorded: buffers
-after the early clock gates, double-width clock wires and copies of the
-slow clock buffers at their far loads; what limits it is where the
-clock-tree step put the leaves of u_local_in's lane counters, ahead of the
-ECO. It stays in `signoff/pending`, and `make signoff` ends with a non-zero
-status on it. The sign-off command holds these registers to its own 50 ps,
-not to 30 ps, so its release verdict does not see this target. The ECO
-runs since the earlier release run are in runs/eco_incremental.rst,
-runs/eco_wide.rst and runs/eco_estimates.rst.
+Closed on the head of main, open in release 1.0: clk_core's port
+registers within 30 ps of their mean, the specification's target, which
+`make clock-balance` reads at 39.4 ps in release 1.0 (sign-off's 50 ps
+passes at 41.3 ps) and at 28.9 ps on run `eco-486c297`. Three attempts
+before release 1.0 missed it (buffers after the early clock gates,
+double-width clock wires, copies of the slow clock buffers at their far
+loads); the branch split of commit 6c40210 brought it to 30.8 ps and the
+threshold swaps of commit 486c297 to 28.9 ps, 1.1 ps inside the target
+(runs/eco_port.rst). `signoff/pending` is empty. Still to do: `make
+signoff` from a clean checkout of the head of main, its release verdict
+and a release tag. The sign-off command holds these registers to its own
+50 ps, not to 30 ps, so its release verdicts do not see this target. The
+ECO runs since the earlier release run are in runs/eco_incremental.rst,
+runs/eco_wide.rst, runs/eco_estimates.rst and runs/eco_port.rst.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. The enable fix of commit
