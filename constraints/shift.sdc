@@ -81,9 +81,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # timed. clk_core and clk_cfg are plain inputs here, read only by the capture
 # gates, whose control shifts on scan_clk3.
 set phase_ports {
-  scan_clk0 {link0_* link1_* link2_* link3_* local_in_*}
-  scan_clk1 {link4_* link5_* link6_* link7_* local_out_*}
-  scan_clk3 {cfg_* link_in_reset clk_core clk_cfg}
+  scan_clk0 {link0_* link1_* link2_* link3_*}
+  scan_clk1 {link4_* link5_* link6_* link7_* link_in_reset}
+  scan_clk2 {local_in_*}
+  scan_clk3 {local_out_* cfg_* clk_core clk_cfg}
 }
 foreach {clock patterns} $phase_ports {
   set inputs [get_ports -filter "direction == input" $patterns]
@@ -99,14 +100,14 @@ foreach {clock patterns} $phase_ports {
 # input reaches only the first stage of an etu_sync synchronizer and the
 # tester reads the outputs only while they are held, so the paths keep a bound
 # of 1 ns and no hold check. The zero delays only give the ports a clock for
-# check_setup. Proof for the hold exceptions inside scan_clk3: flow-check
+# check_setup. Proof for the hold exceptions inside scan_clk1: flow-check
 # fails unless every load of these inputs is a synchronizer's first stage, and
 # test_bist_done and test_bist_fail stay still from the end of BIST to the
 # next start or core reset, when the tester reads them.
 set async_inputs [get_ports {rst_core_n rst_cfg_n test_bist_start}]
 set async_outputs [get_ports {test_bist_done test_bist_fail}]
-set_input_delay 0 -clock scan_clk3 $async_inputs
-set_output_delay 0 -clock scan_clk3 $async_outputs
+set_input_delay 0 -clock scan_clk1 $async_inputs
+set_output_delay 0 -clock scan_clk1 $async_outputs
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 set_max_delay 1000 -ignore_clock_latency -to $async_outputs

@@ -338,7 +338,7 @@ etu_leaf_spread clk_core "after leaf balancing"
 # 2. the clk_cfg tree
 # scan_clk3 feeds the phase-3 tree of clk_core and the clk_cfg tree through
 # their muxes alike, so the clk_cfg tree (65 registers) must take as long
-# from its mux as the phase-3 tree (2,500) takes from its own. Its root is
+# from its mux as the phase-3 tree (about 3,400) takes from its own. Its root is
 # delayed by a buffer chain after its mux until the two agree.
 set trees [etu_trees "after leaf balancing"]
 for {set round 0} {$round < 6} {incr round} {

@@ -147,6 +147,9 @@ module etu #(
   wire clk_core_gated;
   wire clk_cfg_gated;
   wire clk_capture;
+  // Phase groups of about a quarter of the flops each: links 0 to 3 with the
+  // schedule, links 4 to 7 with reset and test control, the merge engine with
+  // the barrier and local input, and the configuration with the local output.
   wire clk_group0;
   wire clk_group1;
   wire clk_group2;
@@ -215,7 +218,7 @@ module etu #(
   reg  cfg_reset;
 
   etu_sync u_sync_core (
-    .clk      (clk_group3),
+    .clk      (clk_group1),
     .data_in  (rst_core_n),
     .data_out (core_sync_n)
   );
@@ -227,12 +230,12 @@ module etu #(
   );
 
   etu_sync u_sync_bist (
-    .clk      (clk_group3),
+    .clk      (clk_group1),
     .data_in  (test_bist_start),
     .data_out (bist_pin)
   );
 
-  always @(posedge clk_group3) begin
+  always @(posedge clk_group1) begin
     core_reset <= ~core_sync_n;
   end
 
@@ -260,7 +263,7 @@ module etu #(
   wire [9:0] mbist_fail_mask;
 
   etu_tac u_tac (
-    .clk             (clk_group3),
+    .clk             (clk_group1),
     .reset           (core_reset),
     .shift_enable    (shift_enable),
     .bist_start      (bist_start),
@@ -296,7 +299,7 @@ module etu #(
 
   // the test runs while the units are held in reset, so it resets with the register file
   etu_mbist u_mbist (
-    .clk          (clk_group3),
+    .clk          (clk_group1),
     .reset        (config_reset),
     .shift_enable (shift_enable),
     .start        (mbist_start),
@@ -489,7 +492,7 @@ module etu #(
   );
 
   etu_schedule u_schedule (
-    .clk             (clk_group3),
+    .clk             (clk_group0),
     .reset           (unit_reset),
     .shift_enable    (shift_enable),
     .record_valid    (record_valid),
@@ -526,7 +529,7 @@ module etu #(
   wire [31:0]  current_step;
 
   etu_barrier u_barrier (
-    .clk              (clk_group3),
+    .clk              (clk_group2),
     .reset            (unit_reset),
     .shift_enable     (shift_enable),
     .run              (run),
@@ -739,7 +742,7 @@ module etu #(
 
   // local buses
   etu_local_in u_local_in (
-    .clk                       (clk_group0),
+    .clk                       (clk_group2),
     .reset                     (unit_reset),
     .shift_enable              (shift_enable),
     .local_in_valid            (local_in_valid),
@@ -761,7 +764,7 @@ module etu #(
   );
 
   etu_local_out u_local_out (
-    .clk                  (clk_group1),
+    .clk                  (clk_group3),
     .reset                (unit_reset),
     .shift_enable         (shift_enable),
     .local_out_valid      (local_out_valid),

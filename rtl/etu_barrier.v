@@ -89,7 +89,7 @@ module etu_barrier (
   // enable change held at its target until go
   wire target_match = step_next == target;
   wire hold = armed & ~go_seen & target_match;
-  wire apply = armed & go_seen & target_match;
+  wire apply = armed & go_seen & target_match & ~enable_cancel;
 
   // all-arrived test and advance, in one cycle from registers
   wire [7:0] delivered;
@@ -302,8 +302,10 @@ module etu_barrier (
   end
 
   // enable change commands
+  // an arm that meets the release of its own target is refused, since the
+  // target would pass before the hold could act
   wire [31:0] target_distance = enable_target - step_next;
-  wire        target_passed = started & target_distance[31];
+  wire        target_passed = started & target_distance[31] | advance & ~|target_distance;
   wire        arm_taken = enable_arm & ~armed & ~target_passed;
   wire        consumed = advance & apply;
 

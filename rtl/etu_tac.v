@@ -103,10 +103,11 @@ module etu_tac (
   end
 
   // reset tree, the functional units stay in reset for the whole test and
-  // the register file joins them for the closing reset
+  // the register file joins them for the closing reset. The link pin follows
+  // the units a cycle late, once their credit and valid registers are clear.
   always @(posedge clk) begin
     unit_reset <= reset | state != STATE_IDLE;
-    link_reset <= reset | state != STATE_IDLE;
+    link_reset <= unit_reset;
     config_reset <= reset | state == STATE_END;
   end
 

@@ -381,7 +381,26 @@ foreach phase {0 1 2 3 capture none} {
     lappend report "$phase: [dict get $phase_count $phase]"
   }
 }
-result scan:phases [expr {![dict exists $phase_count none]}] "flops by phase group, [join $report {, }]"
+
+# Each shift clock drives a quarter of the scan flops within 5%, because the
+# tester supply caps the current of each shift edge.
+set scan_total 0
+foreach phase {0 1 2 3} {
+  if {[dict exists $phase_count $phase]} {
+    incr scan_total [dict get $phase_count $phase]
+  }
+}
+set phase_ok [expr {![dict exists $phase_count none] && $scan_total > 0}]
+set shares {}
+foreach phase {0 1 2 3} {
+  set count [expr {[dict exists $phase_count $phase] ? [dict get $phase_count $phase] : 0}]
+  set share [expr {$scan_total > 0 ? 4.0 * $count / $scan_total : 0.0}]
+  lappend shares [format "%d: %+.1f%%" $phase [expr {100.0 * ($share - 1.0)}]]
+  if {abs($share - 1.0) > 0.05} {
+    set phase_ok 0
+  }
+}
+result scan:phases $phase_ok "flops by phase group, [join $report {, }], against a quarter [join $shares {, }] (limit 5%)"
 
 # scan chains
 # A chain runs from scan_in[i] through buffers, inverters and lockup latches
