@@ -281,8 +281,8 @@ input that it cannot read and on any error.
        no signal pin or wire above it, and the supply grid reaches exactly
        the top supply layer
    * - ``scan:phases``
-     - every flop traces back to a clock mux, and the count by phase group
-       is reported
+     - every flop traces back to a clock mux, and each of the four phase
+       groups holds a quarter of the scan flops within 5%
    * - ``scan:chains``
      - once stitched, sixteen chains from ``scan_in[c]`` to ``scan_out[c]``,
        lengths within 5% of each other, and no chain passing towards a later
@@ -295,8 +295,9 @@ input that it cannot read and on any error.
 ``make flow-check-selftest`` damages a copy of both databases with
 ``tests/cases/bad_floorplan.tcl`` (a tenth of the cell area removed at the
 floorplan, one frame buffer moved into the next column, another mirrored, a
-cell moved into a keep-out, two north bits swapped and a configuration pin
-moved to the south edge) and passes only if the check fails with each item
+cell moved into a keep-out, two north bits swapped, a configuration pin
+moved to the south edge and 400 flops moved from the clock of phase 1 to that
+of phase 0) and passes only if the check fails with each item
 that ``tests/cases/bad_floorplan.expect`` lists.
 
 Results

@@ -91,19 +91,19 @@ odb::dbBox_destroy $cfg_box
 odb::dbBox_create $cfg $layer [expr {[$die xMin] + 3 * $dbu}] [$die yMin] \
   [expr {[$die xMin] + 3 * $dbu + 24}] [expr {[$die yMin] + 240}]
 
-# 700 flops of phase 1 moved onto the clock of phase 0
+# 400 flops of phase 1 moved onto the clock of phase 0
 set phase0 [[$block findITerm u_clock_mux_core0.u_cell/Y] getNet]
 set phase1 [[$block findITerm u_clock_mux_core1.u_cell/Y] getNet]
 set moved 0
 foreach iterm [$phase1 getITerms] {
-  if {$moved < 700 && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] getMaster] ne "NULL" &&
+  if {$moved < 400 && [[$iterm getMTerm] getName] eq "CLK" &&
       [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
     $iterm disconnect
     $iterm connect $phase0
     incr moved
   }
 }
-if {$moved < 700} {
+if {$moved < 400} {
   error "bad_floorplan: only $moved flops on the clock of phase 1"
 }
 
