@@ -379,13 +379,19 @@ Enable change. The same with ``ENABLE_SHADOW``, ``ENABLE_TARGET``,
 ``ENABLE_CONTROL``, ``STATUS.enable_armed`` and ``ERROR.enable_passed``, with
 a target step beyond the largest ``STEP`` of any chip.
 
-BIST. Stop every chip of the system. Clear ``CONTROL.run``, wait until
-``STATUS.running`` is clear and ``STATUS.drained`` is set, then start BIST
-from ``BIST_CONTROL`` or the pin ``test_bist_start``. The block resets its
-core at the end, so the clock table and enables must be written again, and
-every chip must be restarted. The resets and BIST of every chip must end
-before any chip sets ``CONTROL.run``, because a core reset or BIST clears a
-token that a started partner has already sent, and the system then hangs.
+BIST. Stop every chip of the system. First close every link and the local
+bit with an enable change (Enable change above, with ``ENABLE_SHADOW`` 0),
+and wait until ``STEP`` on every chip has reached its target. Then clear
+``CONTROL.run``, wait until ``STATUS.running`` is clear and
+``STATUS.drained`` is set, and start BIST from ``BIST_CONTROL`` or the pin
+``test_bist_start``. Clearing ``run`` alone can leave frames of the last
+released step in the frame buffers, since a lane waits for link ``2j``'s next
+token before it delivers link ``2j+1``'s frames, and a stopped partner never
+sends it. The block resets its core at the end, so the clock table and
+enables must be written again, and every chip must be restarted. The resets
+and BIST of every chip must end before any chip sets ``CONTROL.run``, because
+a core reset or BIST clears a token that a started partner has already sent,
+and the system then hangs.
 
 Timing model
 ------------
