@@ -316,6 +316,10 @@ link ``2j`` and then every frame of link ``2j+1``, each in arrival order, and
 skips a link that is not active in that step. A link's frames of step ``s``
 are complete when its token ``s+1`` has arrived. The lanes are independent, so
 in one beat they can carry frames of different steps, each with its own tag.
+Between edge beats ``s`` and ``s+1`` a lane delivers frames of steps ``s`` and
+``s+1`` while the local bit is set, and of steps ``s`` to ``s+2`` while it is
+clear, so the cores file a frame under the first step from ``s`` on whose
+number modulo 4 is its tag.
 
 The edge beat of step ``s+1`` is sent only after every lane has delivered
 every frame of step ``s``. The cores therefore see every frame of step ``s``

@@ -195,16 +195,22 @@ step at egress and at ingress, and flits over the limit are discarded with
 their credits returned and an error flag set.
 
 Each ingress frame is stored with the step of the last token on its link.
-The frame buffer holds 128 frames. A buffer holds frames of at most two
-steps, because a partner cannot start step ``s+2`` before this chip has
-released ``s+2``, which needs the mark of ``s+1``, which needs the edge beat
-of ``s+1``, which in turn needs step ``s`` delivered. Two full steps take 120
-entries. Across a disable and a later enable of the link the two steps can be
-any distance apart (the message model reached steps 0 and 3 in one buffer),
-so the step index table keeps its live steps in arrival order with whole step
-numbers, and a lane compares whole step numbers against the oldest. The
-two-bit tags on the local output stay unambiguous, because the cores file a
-frame under the step whose edge beat they have seen last or the one after.
+The frame buffer holds 128 frames. With the local bit set a buffer holds
+frames of at most two steps, because a partner cannot start step ``s+2``
+before this chip has released ``s+2``, which needs the mark of ``s+1``, which
+needs the edge beat of ``s+1``, which in turn needs step ``s`` delivered. Two
+full steps take 120 entries. With the local bit clear the release of ``s+2``
+needs no mark, only edge beat ``s`` sent, so a buffer can hold frames of three
+steps and the partner then waits for credits. Across a disable and a later
+enable of the link the steps in a buffer can be any distance apart (the
+message model reached steps 0 and 3 in one buffer), so the step index table
+keeps its live steps in arrival order with whole step numbers, and a lane
+compares whole step numbers against the oldest.
+
+The local output carries the step of each frame as a two-bit tag. A lane
+runs at most one step ahead of the last edge beat transferred while the local
+bit is set, and two while it is clear, so the cores file a frame under the
+first step from their last edge beat on whose number modulo 4 is its tag.
 
 A lane streams the frames of step ``s`` only after the release of ``s``,
 since the active set ``A(s)`` that decides which links it serves is known
