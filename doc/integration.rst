@@ -115,14 +115,14 @@ Resets
 
 ``link_in_reset`` is driven by a register of the test controller on
 ``clk_core`` and is timed like a link output, so the router can take it in on
-``clk_core`` with its link signals. It is high whenever the link layers are in
-reset. The testbench checks that it is high from the seventh ``clk_core``
-cycle of a core reset, low ten cycles after the reset ends, and high for
-exactly 3,859 cycles of a BIST. While it is high the ETU holds its credit and
-valid outputs low and ignores every ``link<K>_in_valid``. The router must send
-no flit and return no credit in that time. Once it is low both ends start from
-128 credits, and the testbench's router sends from the cycle after it sees it
-low.
+``clk_core`` with its link signals. It follows the reset of the link layers
+one cycle later at both ends, so it rises once their credit and valid
+registers are clear. It rises five ``clk_core`` cycles after ``rst_core_n``
+falls and falls five cycles after ``rst_core_n`` rises, and a BIST holds it
+high for 3,859 cycles. While it is high the ETU holds its credit and valid
+outputs low, and the router must send no flit and return no credit. Once it
+is low both ends start from 128 credits, and the testbench's router sends
+from the cycle after it sees it low.
 
 ``link_in_reset`` is a scan flop's output. In shift and capture it carries
 chain data, so the router must ignore it while ``test_mode`` is high. After a

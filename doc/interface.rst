@@ -36,13 +36,14 @@ Clocks and resets
    * - ``link_in_reset``
      - out
      - high while the link layers are in reset, from a core reset or BIST,
-       registered on ``clk_core``
+       one ``clk_core`` cycle behind their reset at both ends
 
 Every register of the ETU is clocked by ``clk_core`` except the AXI4-Lite
 slave, which is clocked by ``clk_cfg``. Each reset passes a two-stage
 synchronizer and is then distributed through two register stages, so it acts
 on the logic four cycles of its clock after it is asserted and releases it
-four cycles after it is removed.
+four cycles after it is removed. ``link_in_reset`` rises five ``clk_core``
+cycles after ``rst_core_n`` falls and falls five cycles after it rises.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -67,8 +68,10 @@ A shorter pulse may or may not reset the domain. Outputs in reset:
      - outputs
    * - core in reset (from ``rst_core_n`` or BIST)
      - ``link<K>_in_credit``, ``link<K>_out_valid``, ``local_in_ready`` and
-       ``local_out_valid`` are low, ``link_in_reset`` is high, and every
-       ``link<K>_in_valid`` and ``local_in_valid`` is ignored
+       ``local_out_valid`` are low and ``link_in_reset`` is high, each from
+       the cycle after the reset acts to the cycle after it ends. Every
+       ``link<K>_in_valid`` and ``local_in_valid`` is ignored while the reset
+       acts.
    * - core in reset from ``rst_core_n``
      - ``test_bist_done`` and ``test_bist_fail`` are low
    * - configuration in reset

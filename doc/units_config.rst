@@ -188,26 +188,32 @@ Reset tree
      - ``core_reset`` in the top
      - ``cfg_reset`` in the top
    * - 4
-     - ``unit_reset``, ``config_reset`` and ``link_in_reset`` in ``u_tac``
+     - ``unit_reset`` and ``config_reset`` in ``u_tac``
      - the reset register of ``u_axi``
+   * - 5
+     - ``link_in_reset`` in ``u_tac``
+     -
 
 With ``rst_core_n`` low ahead of edge 1, stage 4 is high after edge 4 and
 every core register, gated or not, is reset at edge 5. Release takes the
 same four edges. ``unit_reset`` resets the merge engine, the schedule, the
 barrier, the links, the frame buffers and both local buses. ``config_reset``
 resets the register file and the memory BIST controller, which must run while
-``unit_reset`` holds the other units. ``link_in_reset`` is a copy of
-``unit_reset`` in a register of its own for the pin. ``u_tac`` is reset by
-``core_reset`` alone, so it keeps the BIST result through the reset that ends
-BIST.
+``unit_reset`` holds the other units. ``link_in_reset`` is ``unit_reset``
+registered once more for the pin, so it rises at edge 5, once the units'
+credit and valid registers are clear, and falls one edge after stage 4 at the
+release. ``u_tac`` is reset by ``core_reset`` alone, so it keeps the BIST
+result through the reset that ends BIST.
 
 .. list-table:: Reset outputs of ``u_tac``
    :header-rows: 1
 
    * - output
      - high after the edge at which
-   * - ``unit_reset``, ``link_in_reset``
+   * - ``unit_reset``
      - ``core_reset`` is high or a BIST is in progress
+   * - ``link_in_reset``
+     - ``unit_reset`` is high
    * - ``config_reset``
      - ``core_reset`` is high or BIST is in its closing reset
 
@@ -229,13 +235,16 @@ no BIST is in progress. Any other start sets ``bist_refused``.
    * - 1
      - start taken, ``busy`` set, ``done``, ``fail`` and the mask cleared
    * - 3,840
-     - ``unit_reset`` and ``link_in_reset`` high, March C- on all ten macros
+     - ``unit_reset`` high, March C- on all ten macros
    * - 2
      - fail flags of the wrappers collected into the mask
    * - 16
      - closing reset, ``config_reset`` and ``unit_reset`` high
    * - 1
      - ``busy`` cleared, ``done`` set, ``fail`` set when any mask bit is set
+
+``link_in_reset`` follows ``unit_reset`` one cycle later at both ends. It is
+high for 3,859 cycles and falls two cycles after ``done`` is set.
 
 The controller runs one sequence over 256 addresses for all macros. The
 frame buffer collars ignore addresses 128 and up, so the 128-word macros see
