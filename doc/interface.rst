@@ -413,7 +413,7 @@ Register map
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x20
      - see below
    * - 0x00C
      - ``ERROR``
@@ -450,7 +450,7 @@ Register map
      - ``ENABLE_TARGET``
      - RW
      - 0
-     - step at whose release the enable change takes effect
+     - bits 31 to 0, step at whose release the enable change takes effect
    * - 0x028
      - ``ENABLE_CONTROL``
      - WO
@@ -465,7 +465,8 @@ Register map
      - ``COMMIT_TARGET``
      - RW
      - 0
-     - record number at which a clock table commit takes effect
+     - bits 31 to 0, record number at which a clock table commit takes
+       effect
    * - 0x034
      - ``COMMIT_CONTROL``
      - WO
@@ -542,14 +543,17 @@ any value returns the snapshot, so software reads the low word first.
      - meaning
    * - 0
      - ``running``
-     - ``CONTROL.run`` is set and the barrier releases steps
+     - ``CONTROL.run`` as the barrier has taken it. It stays set while a
+       release waits for a token, a mark or ``go``.
    * - 1
      - ``commit_armed``
      - a clock table commit is armed
    * - 2
      - ``commit_waiting``
      - the merge engine has stopped before the commit target and waits for
-       ``go``
+       ``go``. It is set once the engine has finished the record before the
+       target, which a full ring can hold back until the barrier frees a
+       place.
    * - 3
      - ``enable_armed``
      - an enable change is armed

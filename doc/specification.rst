@@ -122,10 +122,14 @@ parallel with the minimum, so stage 4 is only a select.
 
 The record is 64 bits: virtual time in bits 39 to 0 and the mask in bits
 ``40+N-1`` to 40, with the rest zero. Record ``r`` is stored in schedule bank
-``r[0]`` at address ``r[8:1]``. The engine runs at most 512 records ahead of
-the barrier's read pointer. The barrier's prefetch has priority on a bank, and
-the engine holds a record in a one-entry write buffer for up to three cycles.
-No bank ever sees a read and a write in one cycle.
+``r[0]`` at address ``r[8:1]``. The ring holds at most 512 records from the
+barrier's read pointer on. No port shows that pointer, which is the step
+after ``STEP`` once step 0 is released. The engine keeps one more record in
+its output register and one in its loop, so ``WRITE_POINTER`` is at most
+``STEP`` + 515, which it reaches with step 0 released and the ring full. The
+barrier's prefetch has priority on a bank, and the engine holds a record in a
+one-entry write buffer for up to three cycles. No bank ever sees a read and a
+write in one cycle.
 
 Clock table commits and the start of a run are given in the interface
 manual. The commit is made in two writes (arm, then go), so that either every
