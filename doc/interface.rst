@@ -230,11 +230,13 @@ for step ``s`` and then the end-of-step mark of ``s``, which is the beat with
 in order. The mark is counted by the barrier once every lane has written all
 flits ahead of it.
 
-``local_in_ready`` is low in reset, before the first edge beat, from the
+``local_in_ready`` is low in reset, before the first edge beat, and from the
 cycle after a mark is taken until the next edge beat has been transferred on
-the local output bus, and while any egress queue has fewer than three free
-entries. Outside these conditions it is high, so a full-rate stream of beats
-moves at 256 bits a cycle.
+the local output bus. It is also low from the second cycle after a cycle
+that leaves two or more flits waiting on any link (in its egress queue or
+select register) to the second cycle after a cycle that leaves at most one on
+every link. Outside these conditions it is high, so a full-rate stream of
+beats moves at 256 bits a cycle.
 
 .. list-table:: Local input outcomes
    :header-rows: 1

@@ -272,9 +272,11 @@ Latency and rate
 
 The token path has eight registers: ingress register, decode, last token
 step, all-arrived and advance, token build, repeater in the link column,
-egress select and egress register. With empty queues, a last token on the
-ingress pins in cycle ``n`` puts the new token on every egress pin in cycle
-``n+8``.
+egress select and egress register. With empty queues and the local bit
+clear, a last token on the ingress pins in cycle ``n`` puts the new token on
+every egress pin in cycle ``n+8``. With the local bit set the mark of the
+step, which follows the step's edge beat, is always the last release
+condition.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -284,7 +286,7 @@ ingress pins in cycle ``n`` puts the new token on every egress pin in cycle
      - target
    * - ``token_latency_cycles``
      - pin cycles from the last token of a step on the ingress pins to the
-       next token on every egress pin, egress queues empty
+       next token on every egress pin, egress queues empty, local bit clear
      - at most 8
    * - ``cycles_per_record``
      - cycles between record writes while the ring fills from empty
