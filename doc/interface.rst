@@ -83,9 +83,10 @@ A reset of one domain alone has these effects:
 * Core reset alone. Every core register returns to its reset value, the
   barrier is stopped and the clock table is cleared. An AXI4-Lite access that
   is in the core when the reset arrives, or that starts while it lasts, ends
-  with SLVERR and has no effect. The core acts only on a request raised after
-  its reset has ended, so an access whose address phase completes in the
-  first cycle after the reset ends is carried out normally.
+  with SLVERR and has no effect. The core's reset ends four ``clk_core``
+  cycles after ``rst_core_n`` rises. An access whose address phase completes
+  before then may end with SLVERR and no effect, and one that completes later
+  is carried out normally.
 * Configuration reset alone. The slave drops every access that it has not
   yet handed to the core. An access already handed to the core completes
   there and its response is lost. The core keeps running.
@@ -384,7 +385,8 @@ accesses never meet in the core.
      - OKAY (0), no effect
    * - address not in the register map, or not a multiple of 4
      - DECERR (3), no effect, reads return zero
-   * - any access while the core is in reset, or cut by a core reset
+   * - any access while the core is in reset from ``rst_core_n`` or in the
+       closing reset of BIST, or cut by either
      - SLVERR (2), no effect, reads return zero
 
 A write that a register refuses (see below) still ends with OKAY and sets the
@@ -648,7 +650,8 @@ follows. Wherever the table gives none, the order is free.
 
    * - requests
      - outcome
-   * - an AXI4-Lite write and read both waiting as the slave becomes idle
+   * - a write (its address or its data) and a read both waiting as the
+       slave becomes idle
      - the write is served first
    * - a hardware event sets an ``ERROR`` or ``LINK_ERROR`` flag in the cycle
        in which a write clears it
@@ -679,8 +682,8 @@ follows. Wherever the table gives none, the order is free.
    * - a BIST start while BIST runs
      - refused. The ``bist_refused`` flag that it sets is cleared by the
        closing reset of the running BIST.
-   * - a register write while BIST runs
-     - taken if the core answers, and lost at the closing reset
+   * - a register write while BIST tests the macros
+     - OKAY, and lost at the closing reset
    * - a core reset while BIST runs
      - BIST ends without a result, and ``test_bist_done`` and
        ``test_bist_fail`` are low
@@ -724,7 +727,8 @@ Test ports
    * - ``test_bist_start``
      - in
      - 1
-     - a rising edge starts BIST, synchronized to ``clk_core``
+     - a rising edge starts BIST, synchronized to ``clk_core``. The pin
+       must be held high for at least two ``clk_core`` cycles.
    * - ``test_bist_done``
      - out
      - 1
