@@ -635,7 +635,12 @@ An enable change follows the same two writes with ``ENABLE_CONTROL``. It is
 refused, setting ``enable_passed``, if the target is at or below the last
 released step. Once armed, the barrier releases no step from the target on
 until ``go``, and the new enables take effect at the release of the target.
-``cancel`` disarms.
+``cancel`` disarms. Before the first release every enable target arms, and
+an armed target 0 holds step 0 until ``go``.
+
+An enable target arms when it lies 1 to 2^31 steps beyond ``STEP``, and a
+commit target when it lies 0 to 2^31 - 1 records beyond ``WRITE_POINTER``
+(32-bit differences).
 
 A write of zero to either control register has no effect and sets no flag.
 
@@ -667,10 +672,14 @@ follows. Wherever the table gives none, the order is free.
    * - ``cancel`` of a commit that reaches the merge engine in the cycle in
        which it would switch tables
      - the cancel wins and the old table stays
+   * - an enable ``arm`` that reaches the barrier in the cycle in which it
+       releases the target step
+     - refused with ``enable_passed``, since the target is then at or below
+       the last released step
    * - ``cancel`` of an enable change that reaches the barrier in the cycle in
-       which it releases the target step
-     - the change is made and the cancel is ignored without a flag.
-       ``ENABLE_ACTIVE`` shows the outcome.
+       which it would release the target step with ``go`` seen
+     - the cancel wins, the step is released with the old enables and no
+       flag is set
    * - ``cancel`` or ``go`` after the change is made
      - refused with ``control_refused``
    * - a ``_HI`` read after ``_LO`` reads of two different values

@@ -151,9 +151,12 @@ earliest one cycle later, which gives the lanes' test a cycle to turn to the
 next step.
 
 ``arm`` is refused while armed and sets ``enable_passed`` when its target is
-at or below the last released step (sign of ``target - step_next``). ``go``
-and ``cancel`` are refused while not armed. ``enable_waiting`` is an armed
-change without ``go`` whose target is the next step.
+at or below the last released step (sign of ``target - step_next``) or is
+the step released in the same cycle. Before the first release no target is
+passed. ``go`` and ``cancel`` are refused while not armed. A ``cancel`` in the
+cycle that releases the target with ``go`` seen wins, and that release keeps
+the old active set. ``enable_waiting`` is an armed change without ``go`` whose
+target is the next step.
 
 Link
 ~~~~
