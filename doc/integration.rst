@@ -332,7 +332,10 @@ capture then runs as follows:
    that ``scan_en`` has to settle at every flop, and then passes exactly
    ``CAPTURE`` pulses of ``clk_core``, and the pulses of ``clk_cfg`` that
    fall in the same window.
-4. The tester stops both clocks low, raises ``scan_en`` and unloads.
+4. The tester stops both clocks low, raises ``scan_en`` and unloads. A new
+   window needs at least one ``scan_clk3`` pulse with ``scan_en`` high,
+   since the capture control returns to idle only when it is clocked with
+   ``scan_en`` high.
 
 The capture is timed as functional mode. The capture control's gate enables
 are timed by the project's capture-mode check (``make capture-timing``),

@@ -379,7 +379,9 @@ The table counts the rising edges of ``clk_core`` after ``scan_en`` falls.
      - the gates pass ``P`` edges of ``clk_core`` and every ``clk_cfg`` edge
        among them
    * - 8+P
-     - the window closes and stays closed until ``scan_en`` rises
+     - the window closes and stays closed until the control is clocked with
+       ``scan_en`` high. A new window needs at least one ``scan_clk3`` pulse
+       with ``scan_en`` high.
 
 The gate latches follow the window while their clock is low, so a window
 opened at edge 8 first passes edge 9 of ``clk_core`` and the first ``clk_cfg``
