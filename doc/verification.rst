@@ -494,35 +494,18 @@ below.
 
    * - question
      - reading taken
-   * - ``STATUS`` has reset value 0, but ``drained`` means that every queue
-       is empty, which holds after reset.
-     - ``drained`` reads 1 when idle, also after reset. The other bits read
-       0.
    * - Which increment a clock that stays enabled across a commit uses at
        its next edge.
      - The kept next edge stays, and every advance made at or after the
        switch uses the new high and low times.
-   * - "The first cycle after the reset ends" for an access after a core
-       reset.
-     - The end of the reset as the core sees it. An access whose address
-       phase completes 8 or more ``clk_core`` cycles after ``rst_core_n``
-       rises must be OKAY with its effect. Earlier ones may be OKAY with
-       effect or SLVERR without.
-   * - Access while BIST holds the core in reset.
-     - Either OKAY with ``BIST_STATUS.busy`` set, or SLVERR reading zero.
    * - When a disable has taken effect for the rule that the next token may
        carry any step number.
      - Once its closing token ``T`` has been counted, so a link enabled again
        later may start with any step.
    * - Whether edge beats continue while the local bit is off.
      - Every release sends its edge beat.
-   * - Whether frames of step ``s`` may reach the cores before edge beat
-       ``s``.
-     - Allowed. Only the order before edge beat ``s+1`` is checked.
    * - A frame beat with no lane valid.
      - Not allowed, since such a beat carries nothing.
-   * - Width of ``ENABLE_TARGET`` and ``COMMIT_TARGET``.
-     - 32 bits.
    * - A write to a read-only register.
      - OKAY with no effect.
    * - ``ERROR`` after BIST.
