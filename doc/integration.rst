@@ -115,14 +115,14 @@ Resets
 
 ``link_in_reset`` is driven by a register of the test controller on
 ``clk_core`` and is timed like a link output, so the router can take it in on
-``clk_core`` with its link signals. It is high whenever the link layers are in
-reset. The testbench checks that it is high from the seventh ``clk_core``
-cycle of a core reset, low ten cycles after the reset ends, and high for
-exactly 3,859 cycles of a BIST. While it is high the ETU holds its credit and
-valid outputs low and ignores every ``link<K>_in_valid``. The router must send
-no flit and return no credit in that time. Once it is low both ends start from
-128 credits, and the testbench's router sends from the cycle after it sees it
-low.
+``clk_core`` with its link signals. It follows the reset of the link layers
+one cycle later at both ends, so it rises once their credit and valid
+registers are clear. It rises five ``clk_core`` cycles after ``rst_core_n``
+falls and falls five cycles after ``rst_core_n`` rises, and a BIST holds it
+high for 3,859 cycles. While it is high the ETU holds its credit and valid
+outputs low, and the router must send no flit and return no credit. Once it
+is low both ends start from 128 credits, and the testbench's router sends
+from the cycle after it sees it low.
 
 ``link_in_reset`` is a scan flop's output. In shift and capture it carries
 chain data, so the router must ignore it while ``test_mode`` is high. After a
@@ -332,7 +332,10 @@ capture then runs as follows:
    that ``scan_en`` has to settle at every flop, and then passes exactly
    ``CAPTURE`` pulses of ``clk_core``, and the pulses of ``clk_cfg`` that
    fall in the same window.
-4. The tester stops both clocks low, raises ``scan_en`` and unloads.
+4. The tester stops both clocks low, raises ``scan_en`` and unloads. A new
+   window needs at least one ``scan_clk3`` pulse with ``scan_en`` high,
+   since the capture control returns to idle only when it is clocked with
+   ``scan_en`` high.
 
 The capture is timed as functional mode. The capture control's gate enables
 are timed by the project's capture-mode check (``make capture-timing``),
@@ -379,13 +382,19 @@ Enable change. The same with ``ENABLE_SHADOW``, ``ENABLE_TARGET``,
 ``ENABLE_CONTROL``, ``STATUS.enable_armed`` and ``ERROR.enable_passed``, with
 a target step beyond the largest ``STEP`` of any chip.
 
-BIST. Stop every chip of the system. Clear ``CONTROL.run``, wait until
-``STATUS.running`` is clear and ``STATUS.drained`` is set, then start BIST
-from ``BIST_CONTROL`` or the pin ``test_bist_start``. The block resets its
-core at the end, so the clock table and enables must be written again, and
-every chip must be restarted. The resets and BIST of every chip must end
-before any chip sets ``CONTROL.run``, because a core reset or BIST clears a
-token that a started partner has already sent, and the system then hangs.
+BIST. Stop every chip of the system. First close every link and the local
+bit with an enable change (Enable change above, with ``ENABLE_SHADOW`` 0),
+and wait until ``STEP`` on every chip has reached its target. Then clear
+``CONTROL.run``, wait until ``STATUS.running`` is clear and
+``STATUS.drained`` is set, and start BIST from ``BIST_CONTROL`` or the pin
+``test_bist_start``. Clearing ``run`` alone can leave frames of the last
+released step in the frame buffers, since a lane waits for link ``2j``'s next
+token before it delivers link ``2j+1``'s frames, and a stopped partner never
+sends it. The block resets its core at the end, so the clock table and
+enables must be written again, and every chip must be restarted. The resets
+and BIST of every chip must end before any chip sets ``CONTROL.run``, because
+a core reset or BIST clears a token that a started partner has already sent,
+and the system then hangs.
 
 Timing model
 ------------

@@ -36,13 +36,14 @@ Clocks and resets
    * - ``link_in_reset``
      - out
      - high while the link layers are in reset, from a core reset or BIST,
-       registered on ``clk_core``
+       one ``clk_core`` cycle behind their reset at both ends
 
 Every register of the ETU is clocked by ``clk_core`` except the AXI4-Lite
 slave, which is clocked by ``clk_cfg``. Each reset passes a two-stage
 synchronizer and is then distributed through two register stages, so it acts
 on the logic four cycles of its clock after it is asserted and releases it
-four cycles after it is removed.
+four cycles after it is removed. ``link_in_reset`` rises five ``clk_core``
+cycles after ``rst_core_n`` falls and falls five cycles after it rises.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -67,8 +68,10 @@ A shorter pulse may or may not reset the domain. Outputs in reset:
      - outputs
    * - core in reset (from ``rst_core_n`` or BIST)
      - ``link<K>_in_credit``, ``link<K>_out_valid``, ``local_in_ready`` and
-       ``local_out_valid`` are low, ``link_in_reset`` is high, and every
-       ``link<K>_in_valid`` and ``local_in_valid`` is ignored
+       ``local_out_valid`` are low and ``link_in_reset`` is high, each from
+       the cycle after the reset acts to the cycle after it ends. Every
+       ``link<K>_in_valid`` and ``local_in_valid`` is ignored while the reset
+       acts.
    * - core in reset from ``rst_core_n``
      - ``test_bist_done`` and ``test_bist_fail`` are low
    * - configuration in reset
@@ -80,9 +83,10 @@ A reset of one domain alone has these effects:
 * Core reset alone. Every core register returns to its reset value, the
   barrier is stopped and the clock table is cleared. An AXI4-Lite access that
   is in the core when the reset arrives, or that starts while it lasts, ends
-  with SLVERR and has no effect. The core acts only on a request raised after
-  its reset has ended, so an access whose address phase completes in the
-  first cycle after the reset ends is carried out normally.
+  with SLVERR and has no effect. The core's reset ends four ``clk_core``
+  cycles after ``rst_core_n`` rises. An access whose address phase completes
+  before then may end with SLVERR and no effect, and one that completes later
+  is carried out normally.
 * Configuration reset alone. The slave drops every access that it has not
   yet handed to the core. An access already handed to the core completes
   there and its response is lost. The core keeps running.
@@ -227,11 +231,13 @@ for step ``s`` and then the end-of-step mark of ``s``, which is the beat with
 in order. The mark is counted by the barrier once every lane has written all
 flits ahead of it.
 
-``local_in_ready`` is low in reset, before the first edge beat, from the
+``local_in_ready`` is low in reset, before the first edge beat, and from the
 cycle after a mark is taken until the next edge beat has been transferred on
-the local output bus, and while any egress queue has fewer than three free
-entries. Outside these conditions it is high, so a full-rate stream of beats
-moves at 256 bits a cycle.
+the local output bus. It is also low from the second cycle after a cycle
+that leaves two or more flits waiting on any link (in its egress queue or
+select register) to the second cycle after a cycle that leaves at most one on
+every link. Outside these conditions it is high, so a full-rate stream of
+beats moves at 256 bits a cycle.
 
 .. list-table:: Local input outcomes
    :header-rows: 1
@@ -316,6 +322,10 @@ link ``2j`` and then every frame of link ``2j+1``, each in arrival order, and
 skips a link that is not active in that step. A link's frames of step ``s``
 are complete when its token ``s+1`` has arrived. The lanes are independent, so
 in one beat they can carry frames of different steps, each with its own tag.
+Between edge beats ``s`` and ``s+1`` a lane delivers frames of steps ``s`` and
+``s+1`` while the local bit is set, and of steps ``s`` to ``s+2`` while it is
+clear, so the cores file a frame under the first step from ``s`` on whose
+number modulo 4 is its tag.
 
 The edge beat of step ``s+1`` is sent only after every lane has delivered
 every frame of step ``s``. The cores therefore see every frame of step ``s``
@@ -375,7 +385,8 @@ accesses never meet in the core.
      - OKAY (0), no effect
    * - address not in the register map, or not a multiple of 4
      - DECERR (3), no effect, reads return zero
-   * - any access while the core is in reset, or cut by a core reset
+   * - any access while the core is in reset from ``rst_core_n`` or in the
+       closing reset of BIST, or cut by either
      - SLVERR (2), no effect, reads return zero
 
 A write that a register refuses (see below) still ends with OKAY and sets the
@@ -406,7 +417,7 @@ Register map
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x20
      - see below
    * - 0x00C
      - ``ERROR``
@@ -443,7 +454,7 @@ Register map
      - ``ENABLE_TARGET``
      - RW
      - 0
-     - step at whose release the enable change takes effect
+     - bits 31 to 0, step at whose release the enable change takes effect
    * - 0x028
      - ``ENABLE_CONTROL``
      - WO
@@ -458,7 +469,8 @@ Register map
      - ``COMMIT_TARGET``
      - RW
      - 0
-     - record number at which a clock table commit takes effect
+     - bits 31 to 0, record number at which a clock table commit takes
+       effect
    * - 0x034
      - ``COMMIT_CONTROL``
      - WO
@@ -535,14 +547,17 @@ any value returns the snapshot, so software reads the low word first.
      - meaning
    * - 0
      - ``running``
-     - ``CONTROL.run`` is set and the barrier releases steps
+     - ``CONTROL.run`` as the barrier has taken it. It stays set while a
+       release waits for a token, a mark or ``go``.
    * - 1
      - ``commit_armed``
      - a clock table commit is armed
    * - 2
      - ``commit_waiting``
      - the merge engine has stopped before the commit target and waits for
-       ``go``
+       ``go``. It is set once the engine has finished the record before the
+       target, which a full ring can hold back until the barrier frees a
+       place.
    * - 3
      - ``enable_armed``
      - an enable change is armed
@@ -620,7 +635,12 @@ An enable change follows the same two writes with ``ENABLE_CONTROL``. It is
 refused, setting ``enable_passed``, if the target is at or below the last
 released step. Once armed, the barrier releases no step from the target on
 until ``go``, and the new enables take effect at the release of the target.
-``cancel`` disarms.
+``cancel`` disarms. Before the first release every enable target arms, and
+an armed target 0 holds step 0 until ``go``.
+
+An enable target arms when it lies 1 to 2^31 steps beyond ``STEP``, and a
+commit target when it lies 0 to 2^31 - 1 records beyond ``WRITE_POINTER``
+(32-bit differences).
 
 A write of zero to either control register has no effect and sets no flag.
 
@@ -635,7 +655,8 @@ follows. Wherever the table gives none, the order is free.
 
    * - requests
      - outcome
-   * - an AXI4-Lite write and read both waiting as the slave becomes idle
+   * - a write (its address or its data) and a read both waiting as the
+       slave becomes idle
      - the write is served first
    * - a hardware event sets an ``ERROR`` or ``LINK_ERROR`` flag in the cycle
        in which a write clears it
@@ -651,10 +672,14 @@ follows. Wherever the table gives none, the order is free.
    * - ``cancel`` of a commit that reaches the merge engine in the cycle in
        which it would switch tables
      - the cancel wins and the old table stays
+   * - an enable ``arm`` that reaches the barrier in the cycle in which it
+       releases the target step
+     - refused with ``enable_passed``, since the target is then at or below
+       the last released step
    * - ``cancel`` of an enable change that reaches the barrier in the cycle in
-       which it releases the target step
-     - the change is made and the cancel is ignored without a flag.
-       ``ENABLE_ACTIVE`` shows the outcome.
+       which it would release the target step with ``go`` seen
+     - the cancel wins, the step is released with the old enables and no
+       flag is set
    * - ``cancel`` or ``go`` after the change is made
      - refused with ``control_refused``
    * - a ``_HI`` read after ``_LO`` reads of two different values
@@ -666,8 +691,8 @@ follows. Wherever the table gives none, the order is free.
    * - a BIST start while BIST runs
      - refused. The ``bist_refused`` flag that it sets is cleared by the
        closing reset of the running BIST.
-   * - a register write while BIST runs
-     - taken if the core answers, and lost at the closing reset
+   * - a register write while BIST tests the macros
+     - OKAY, and lost at the closing reset
    * - a core reset while BIST runs
      - BIST ends without a result, and ``test_bist_done`` and
        ``test_bist_fail`` are low
@@ -711,7 +736,8 @@ Test ports
    * - ``test_bist_start``
      - in
      - 1
-     - a rising edge starts BIST, synchronized to ``clk_core``
+     - a rising edge starts BIST, synchronized to ``clk_core``. The pin
+       must be held high for at least two ``clk_core`` cycles.
    * - ``test_bist_done``
      - out
      - 1

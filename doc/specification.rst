@@ -122,10 +122,14 @@ parallel with the minimum, so stage 4 is only a select.
 
 The record is 64 bits: virtual time in bits 39 to 0 and the mask in bits
 ``40+N-1`` to 40, with the rest zero. Record ``r`` is stored in schedule bank
-``r[0]`` at address ``r[8:1]``. The engine runs at most 512 records ahead of
-the barrier's read pointer. The barrier's prefetch has priority on a bank, and
-the engine holds a record in a one-entry write buffer for up to three cycles.
-No bank ever sees a read and a write in one cycle.
+``r[0]`` at address ``r[8:1]``. The ring holds at most 512 records from the
+barrier's read pointer on. No port shows that pointer, which is the step
+after ``STEP`` once step 0 is released. The engine keeps one more record in
+its output register and one in its loop, so ``WRITE_POINTER`` is at most
+``STEP`` + 515, which it reaches with step 0 released and the ring full. The
+barrier's prefetch has priority on a bank, and the engine holds a record in a
+one-entry write buffer for up to three cycles. No bank ever sees a read and a
+write in one cycle.
 
 Clock table commits and the start of a run are given in the interface
 manual. The commit is made in two writes (arm, then go), so that either every
@@ -195,16 +199,22 @@ step at egress and at ingress, and flits over the limit are discarded with
 their credits returned and an error flag set.
 
 Each ingress frame is stored with the step of the last token on its link.
-The frame buffer holds 128 frames. A buffer holds frames of at most two
-steps, because a partner cannot start step ``s+2`` before this chip has
-released ``s+2``, which needs the mark of ``s+1``, which needs the edge beat
-of ``s+1``, which in turn needs step ``s`` delivered. Two full steps take 120
-entries. Across a disable and a later enable of the link the two steps can be
-any distance apart (the message model reached steps 0 and 3 in one buffer),
-so the step index table keeps its live steps in arrival order with whole step
-numbers, and a lane compares whole step numbers against the oldest. The
-two-bit tags on the local output stay unambiguous, because the cores file a
-frame under the step whose edge beat they have seen last or the one after.
+The frame buffer holds 128 frames. With the local bit set a buffer holds
+frames of at most two steps, because a partner cannot start step ``s+2``
+before this chip has released ``s+2``, which needs the mark of ``s+1``, which
+needs the edge beat of ``s+1``, which in turn needs step ``s`` delivered. Two
+full steps take 120 entries. With the local bit clear the release of ``s+2``
+needs no mark, only edge beat ``s`` sent, so a buffer can hold frames of three
+steps and the partner then waits for credits. Across a disable and a later
+enable of the link the steps in a buffer can be any distance apart (the
+message model reached steps 0 and 3 in one buffer), so the step index table
+keeps its live steps in arrival order with whole step numbers, and a lane
+compares whole step numbers against the oldest.
+
+The local output carries the step of each frame as a two-bit tag. A lane
+runs at most one step ahead of the last edge beat transferred while the local
+bit is set, and two while it is clear, so the cores file a frame under the
+first step from their last edge beat on whose number modulo 4 is its tag.
 
 A lane streams the frames of step ``s`` only after the release of ``s``,
 since the active set ``A(s)`` that decides which links it serves is known
@@ -262,9 +272,11 @@ Latency and rate
 
 The token path has eight registers: ingress register, decode, last token
 step, all-arrived and advance, token build, repeater in the link column,
-egress select and egress register. With empty queues, a last token on the
-ingress pins in cycle ``n`` puts the new token on every egress pin in cycle
-``n+8``.
+egress select and egress register. With empty queues and the local bit
+clear, a last token on the ingress pins in cycle ``n`` puts the new token on
+every egress pin in cycle ``n+8``. With the local bit set the mark of the
+step, which follows the step's edge beat, is always the last release
+condition.
 
 .. list-table:: Bench figures
    :header-rows: 1
@@ -274,7 +286,7 @@ ingress pins in cycle ``n`` puts the new token on every egress pin in cycle
      - target
    * - ``token_latency_cycles``
      - pin cycles from the last token of a step on the ingress pins to the
-       next token on every egress pin, egress queues empty
+       next token on every egress pin, egress queues empty, local bit clear
      - at most 8
    * - ``cycles_per_record``
      - cycles between record writes while the ring fills from empty
