@@ -677,9 +677,9 @@ follows. Wherever the table gives none, the order is free.
      - refused with ``enable_passed``, since the target is then at or below
        the last released step
    * - ``cancel`` of an enable change that reaches the barrier in the cycle in
-       which it would release the target step with ``go`` seen
-     - the cancel wins, the step is released with the old enables and no
-       flag is set
+       which it releases the target step
+     - the change is made and the cancel is ignored without a flag.
+       ``ENABLE_ACTIVE`` shows the outcome.
    * - ``cancel`` or ``go`` after the change is made
      - refused with ``control_refused``
    * - a ``_HI`` read after ``_LO`` reads of two different values

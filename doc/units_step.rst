@@ -154,9 +154,9 @@ next step.
 at or below the last released step (sign of ``target - step_next``) or is
 the step released in the same cycle. Before the first release no target is
 passed. ``go`` and ``cancel`` are refused while not armed. A ``cancel`` in the
-cycle that releases the target with ``go`` seen wins, and that release keeps
-the old active set. ``enable_waiting`` is an armed change without ``go`` whose
-target is the next step.
+cycle that releases the target with ``go`` seen is ignored without a flag,
+and the change is made. ``enable_waiting`` is an armed change without ``go``
+whose target is the next step.
 
 Link
 ~~~~

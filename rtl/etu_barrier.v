@@ -89,7 +89,7 @@ module etu_barrier (
   // enable change held at its target until go
   wire target_match = step_next == target;
   wire hold = armed & ~go_seen & target_match;
-  wire apply = armed & go_seen & target_match & ~enable_cancel;
+  wire apply = armed & go_seen & target_match;
 
   // all-arrived test and advance, in one cycle from registers
   wire [7:0] delivered;
