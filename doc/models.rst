@@ -113,9 +113,9 @@ five minutes.
 
 A frame buffer entry count of two full steps plus two keeps the design's
 proportion of 120 frame entries and 8 spare. The egress queue is the frame
-allowance plus the two entries kept for tokens, and the local cores stall
-while any queue has fewer than three free entries, as in the interface
-manual.
+allowance plus the two entries kept for tokens. The local cores stall
+while any queue has fewer than three free entries, which stands in for the
+design's ``local_in_ready`` rule (ETU interface, Local input bus).
 
 Checks
 ~~~~~~

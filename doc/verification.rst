@@ -506,8 +506,6 @@ below.
      - Every release sends its edge beat.
    * - A frame beat with no lane valid.
      - Not allowed, since such a beat carries nothing.
-   * - A write to a read-only register.
-     - OKAY with no effect.
    * - ``ERROR`` after BIST.
      - Back at zero, since BIST ends with a core reset of every unit except
        the test controller.
