@@ -405,6 +405,11 @@ module etu_tb;
   bit  capture_hold;
   bit  garbage_in_reset;
 
+  // link pins around link_in_reset
+  bit  link_reset_last;
+  int  link_quiet_cycles;
+  int  resets_in_traffic;
+
   // active sets
   bit       run_started;
   bit [8:0] run_enables;
@@ -1210,6 +1215,20 @@ module etu_tb;
       fail("configuration handshake outputs are high in reset");
   endfunction
 
+  // outside test mode no link credit or valid may be high while link_in_reset is, not even in its first cycle
+  function automatic void link_reset_check();
+    bit busy;
+    busy = 0;
+    for (int k = 0; k < LINKS + zero; k++) begin
+      if (link_in_reset && link_in_credit[k]) fail($sformatf("link%0d_in_credit is high while link_in_reset is high", k));
+      if (link_in_reset && link_out_valid[k]) fail($sformatf("link%0d_out_valid is high while link_in_reset is high", k));
+      busy |= link_in_credit[k] || link_out_valid[k];
+    end
+    if (link_in_reset && !link_reset_last && link_quiet_cycles < 2) resets_in_traffic++;
+    link_quiet_cycles = busy ? 0 : link_quiet_cycles + 1;
+    link_reset_last = link_in_reset;
+  endfunction
+
   function automatic void tick();
     if (rst_core_n) begin
       core_high++;
@@ -1220,6 +1239,7 @@ module etu_tb;
       if (core_low >= 6) reset_seen = 1;
     end
     cfg_low = rst_cfg_n ? 0 : cfg_low + 1;
+    if (reset_seen && !capture_hold && !test_mode) link_reset_check();
     if (reset_seen) reset_outputs_check();
     if (!bist_hold) begin
       bist_reset_cycles = 0;
@@ -2645,6 +2665,29 @@ module etu_tb;
     finish_run();
   endtask
 
+  task automatic test_reset_pins();
+    int core_resets_met;
+    traffic_pattern = PATTERN_RANDOM;
+    frames_min = FRAME_LIMIT;
+    frames_max = FRAME_LIMIT;
+    core_interleave = 1;
+
+    // core resets at varied cycles with every link at full rate both ways
+    for (int round = 0; round < 8 + zero; round++) begin
+      bring_up(9'h1FF);
+      wait_edge(2);
+      wait_cycles(below(400));
+      core_reset();
+    end
+    core_resets_met = resets_in_traffic;
+    $display("%0d of 8 core resets came within two cycles of a link credit or valid", core_resets_met);
+    if (core_resets_met < 4) fail($sformatf("bench: only %0d of 8 core resets met link traffic", core_resets_met));
+
+    bring_up(9'h1FF);
+    wait_edge(4);
+    finish_run();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2657,6 +2700,7 @@ module etu_tb;
       "bist": test_bist();
       "axi": test_axi();
       "traffic": test_traffic();
+      "reset_pins": test_reset_pins();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
@@ -2691,6 +2735,9 @@ module etu_tb;
     bist_hold = 0;
     capture_hold = 0;
     garbage_in_reset = 0;
+    link_reset_last = 1;
+    link_quiet_cycles = 0;
+    resets_in_traffic = 0;
     core_on = 0;
     clear_core_state();
     out_ready_percent = 100;
