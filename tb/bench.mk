@@ -6,7 +6,7 @@ BENCH_RTL := $(wildcard rtl/*.v)
 BENCH_PERIOD_NS := 1.0
 BENCH_JOBS ?= 4
 
-BENCH_RUNS := workload latency resets order schedule enables errors bist axi traffic reset_pins
+BENCH_RUNS := workload latency resets order schedule enables errors bist axi traffic arm_release reset_pins
 BENCH_ARGS_workload := +test=workload +seed=1
 BENCH_ARGS_latency := +test=latency +seed=2
 BENCH_ARGS_resets := +test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3
@@ -17,6 +17,7 @@ BENCH_ARGS_errors := +test=errors +seed=7 +verilator+rand+reset+2 +verilator+see
 BENCH_ARGS_bist := +test=bist +seed=8
 BENCH_ARGS_axi := +test=axi +seed=9
 BENCH_ARGS_traffic := +test=traffic +seed=10
+BENCH_ARGS_arm_release := +test=arm_release +seed=11
 BENCH_ARGS_reset_pins := +test=reset_pins +seed=12
 
 .PHONY: bench bench-selftest reference
@@ -41,7 +42,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/run.%.log)
 	done
 
 # planted RTL faults, the run that must find each and the start of its failure
-BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail reset_pins
+BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins
 BENCH_CASE_RUN_bist_done_early := bist
 BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 16 cycles of the BIST reset
 BENCH_CASE_RUN_bist_short := bist
@@ -50,6 +51,8 @@ BENCH_CASE_RUN_ahead_kept := workload
 BENCH_CASE_EXPECT_ahead_kept := BENCH FAIL local output moves
 BENCH_CASE_RUN_egress_tail := traffic
 BENCH_CASE_EXPECT_egress_tail := BENCH FAIL frame .* on link 0, the core sent
+BENCH_CASE_RUN_arm_release := arm_release
+BENCH_CASE_EXPECT_arm_release := BENCH FAIL enable change to step .* is armed (STATUS .*) while steps up to .* are released without go
 BENCH_CASE_RUN_reset_pins := reset_pins
 BENCH_CASE_EXPECT_reset_pins := BENCH FAIL link[0-7]_.* is high while link_in_reset is high
 

@@ -2665,6 +2665,180 @@ module etu_tb;
     finish_run();
   endtask
 
+  // the cores keep back the mark of the last released step, so the barrier waits for it
+  task automatic hold_mark(output int step);
+    longint start;
+    core_mark_hold = 1;
+    start = cycle;
+    do begin
+      @(negedge clk_core);
+      if (cycle - start > 2000) begin
+        fail("bench: the barrier does not come to rest at a held mark");
+        return;
+      end
+    end while (core_pending || beat_last_q.size() == 0 || !beat_last_q[0] || core_step != edge_next - 1);
+    step = edge_next - 1;
+    wait_cycles(20);
+    if (edge_next != step + 1) fail($sformatf("step %0d is released while the mark of step %0d is held", edge_next - 1, step));
+  endtask
+
+  // link 0 on from the step after a held mark
+  task automatic link_join();
+    int held;
+    hold_mark(held);
+    partner_start_on_token[0] = held + 1;
+    enable_change(held + 1, 9'h101, 1);
+    core_mark_hold = 0;
+    wait_edge(held + 4);
+    cfg_expect(ENABLE_ACTIVE, 9'h101);
+  endtask
+
+  task automatic test_arm_release();
+    bit [31:0] status;
+    bit [31:0] errors;
+    bit [31:0] step;
+    bit [31:0] enables;
+    int held;
+    int target;
+    int taken;
+    int refused;
+    int made;
+    int withdrawn;
+    string outcomes;
+    traffic_pattern = PATTERN_NONE;
+    bring_up(9'h100);
+    wait_edge(4);
+
+    // arm of the step after a held mark, with the mark given from well before the arm to well after it
+    taken = 0;
+    refused = 0;
+    outcomes = "";
+    for (int delay = 0; delay < 40 + zero; delay++) begin
+      hold_mark(held);
+      target = held + 1;
+      cfg_write(ENABLE_SHADOW, 0);
+      cfg_write(ENABLE_TARGET, target);
+      cfg_tick();
+      fork
+        begin
+          wait_cycles(12);
+          cfg_write(ENABLE_CONTROL, 1);
+        end
+        begin
+          wait_cycles(delay);
+          core_mark_hold = 0;
+        end
+      join
+      wait_cycles(40);
+      cfg_read(STATUS, status);
+      cfg_read(ERROR, errors);
+      cfg_read(STEP, step);
+      if (status[ENABLE_ARMED]) begin
+        if (edge_next > target || step != target - 1)
+          fail($sformatf("enable change to step %0d is armed (STATUS %h, ERROR %h) while steps up to %0d are released without go",
+                         target, status, errors, step));
+        if (!status[ENABLE_WAITING] || errors != 0)
+          fail($sformatf("enable change to step %0d is held with STATUS %h, ERROR %h", target, status, errors));
+        taken++;
+        outcomes = {outcomes, "h"};
+        cfg_expect(ENABLE_ACTIVE, 9'h100);
+
+        // every other held change goes ahead, the rest are cancelled
+        if (taken % 2 == 1) begin
+          change_target = target;
+          change_enables = 0;
+          enable_go();
+          wait_edge(target + 3);
+          cfg_expect(STATUS, 0, 1 << ENABLE_ARMED);
+          cfg_expect(ENABLE_ACTIVE, 0);
+
+          // the local bit back from the step after a stop, since the barrier runs free without it
+          set_run(0);
+          wait_cycles(40);
+          cfg_expect(STEP, edge_next - 1);
+          enable_change(edge_next, 9'h100, 1);
+          set_run(1);
+        end else begin
+          cfg_write(ENABLE_CONTROL, 4);
+          cfg_expect(STATUS, 0, 1 << ENABLE_ARMED);
+        end
+      end else if (errors == (1 << ENABLE_PASSED)) begin
+        if (edge_next <= target) fail($sformatf("arm of step %0d is refused before the step is released", target));
+        clear_errors(1 << ENABLE_PASSED);
+        refused++;
+        outcomes = {outcomes, "p"};
+      end else begin
+        fail($sformatf("arm of step %0d is neither held nor refused: STATUS %h, ERROR %h", target, status, errors));
+      end
+      wait_edge(edge_next + 2);
+      cfg_expect(ENABLE_ACTIVE, 9'h100);
+    end
+    $display("arm against the release of its target, mark delayed 0 to 39 cycles: %s", outcomes);
+    if (taken == 0 || refused == 0) fail("bench: the arm sweep does not cross the release of its target");
+
+    // link 0 joins with a partner one step behind, which answers token s only once token s+1 is out
+    partner_lag[0] = 1;
+    link_join();
+
+    // cancel of a change with go seen, against the release of its target. Both outcomes give the same
+    // pins up to the next mark, which the cores keep back until the registers have told which one it is.
+    made = 0;
+    withdrawn = 0;
+    outcomes = "";
+    for (int delay = 0; delay < 40 + zero; delay++) begin
+      hold_mark(held);
+      target = held + 1;
+      if (partner_sent_step[0] < held) fail($sformatf("bench: link 0 has not sent token %0d", held));
+      cfg_write(ENABLE_SHADOW, 9'h100);
+      cfg_write(ENABLE_TARGET, target);
+      cfg_write(ENABLE_CONTROL, 1);
+      cfg_write(ENABLE_CONTROL, 2);
+      cfg_expect(STATUS, 1 << ENABLE_ARMED, (1 << ENABLE_ARMED) | (1 << ENABLE_WAITING));
+      cfg_tick();
+      fork
+        begin
+          wait_cycles(12);
+          cfg_write(ENABLE_CONTROL, 4);
+        end
+        begin
+          wait_cycles(delay);
+          core_mark_hold = 0;
+          wait (core_mark_step >= held);
+          core_mark_hold = 1;
+        end
+      join
+      wait_cycles(40);
+      if (edge_next != target + 1) fail($sformatf("the barrier is at step %0d with the mark of step %0d held", edge_next - 1, target));
+      cfg_read(STATUS, status);
+      cfg_read(ERROR, errors);
+      cfg_read(ENABLE_ACTIVE, enables);
+      if (status[ENABLE_ARMED]) fail($sformatf("enable change to step %0d stays armed after its cancel: STATUS %h", target, status));
+      if (enables == 9'h100) begin
+        if (errors != 0 && errors != (1 << CONTROL_REFUSED))
+          fail($sformatf("enable change to step %0d is made and its cancel sets ERROR %h", target, errors));
+        change_step.push_back(target);
+        change_set.push_back(9'h100);
+        if (errors != 0) clear_errors(errors);
+        made++;
+        outcomes = {outcomes, "m"};
+      end else if (enables == 9'h101) begin
+        if (errors != 0) fail($sformatf("cancel of the change to step %0d wins and sets ERROR %h", target, errors));
+        withdrawn++;
+        outcomes = {outcomes, "c"};
+      end else begin
+        fail($sformatf("ENABLE_ACTIVE reads %h after a cancel that met step %0d", enables, target));
+      end
+
+      // token target+1 on link 0 follows the outcome that the registers gave
+      core_mark_hold = 0;
+      wait_edge(target + 4);
+      if (enables == 9'h100) link_join();
+    end
+    $display("cancel against the release of its target, mark delayed 0 to 39 cycles: %s", outcomes);
+    if (made == 0 || withdrawn == 0) fail("bench: the cancel sweep does not cross the release of its target");
+    finish_run();
+  endtask
+
   task automatic test_reset_pins();
     int core_resets_met;
     traffic_pattern = PATTERN_RANDOM;
@@ -2700,6 +2874,7 @@ module etu_tb;
       "bist": test_bist();
       "axi": test_axi();
       "traffic": test_traffic();
+      "arm_release": test_arm_release();
       "reset_pins": test_reset_pins();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
