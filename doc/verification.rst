@@ -105,6 +105,11 @@ bits of a token of the current or next step.
        reset, and from the twelfth ``clk_core`` cycle of a configuration
        reset the slave's ready and valid outputs are low. Ten cycles after a
        core reset ends ``link_in_reset`` is low.
+   * - link pins in reset
+     - No ``link<K>_in_credit`` and no ``link<K>_out_valid`` is high in any
+       cycle in which ``link_in_reset`` is high, its first cycle included.
+       The check runs in every cycle of every run from the first core reset
+       on, except while ``test_mode`` is high and in the capture windows.
    * - BIST sequence
      - ``link_in_reset`` is high for exactly 3,859 cycles of a BIST
        (3,840 of March C-, 2 of collection, 16 of closing reset and the
@@ -301,6 +306,31 @@ the macros use ``tb/models``.
        fills (ETU credits at 2 or fewer and the local input held back) in
        its turn.
      - R1, R6, R20, R23
+   * - ``+test=arm_release +seed=11``
+     - The local bit alone, no link and no frames. The cores keep back the
+       mark of step ``s``, ``ENABLE_SHADOW`` is 0 and ``ENABLE_TARGET`` is
+       ``s+1``. The ``arm`` write starts 12 cycles into each attempt and
+       the mark is given 0 to 39 cycles into it, so that one attempt meets
+       the release of the target. Held changes are released with ``go`` and
+       cancelled in turn. Link 0 then joins with a partner that answers one
+       step late, and a ``cancel`` of a change with ``go`` seen that takes
+       link 0 off at ``s+1`` is swept in the same way. The cores keep back
+       the mark of ``s+1`` until the outcome has been read.
+     - After each ``arm``, either ``enable_passed`` with nothing armed and
+       the target released, or ``enable_armed`` and ``enable_waiting`` with
+       ``STEP`` at ``s``, then ``ENABLE_ACTIVE`` of 0 from the target on
+       after ``go``. After each ``cancel``, nothing armed, and either the
+       change made or the cancel winning with no flag, with link 0's tokens
+       following ``ENABLE_ACTIVE``. Each sweep must give both outcomes.
+     - R4, R35
+   * - ``+test=reset_pins +seed=12``
+     - All eight links and both local buses with 60 frames a step, partners
+       that answer at once and return every egress credit in the next
+       cycle. Eight core resets, each up to 400 cycles into the traffic.
+     - The link pins in reset and all scoreboards between the resets. The
+       run fails unless at least four of the resets raise ``link_in_reset``
+       within two cycles of a link credit or valid.
+     - R5, R36
 
 Figures
 -------
@@ -363,7 +393,7 @@ together (``rtl_simulation_s``), against the budget of 40 s.
      - pass
      - 2,197
    * - resets
-     - pass
+     - fails, see below
      - 7,053
    * - order
      - pass
@@ -386,8 +416,28 @@ together (``rtl_simulation_s``), against the budget of 40 s.
    * - traffic
      - pass
      - 19,403
+   * - arm_release
+     - fails, see below
+     -
+   * - reset_pins
+     - fails, see below
+     -
 
-Every run also passes from a start of all ones and from
+On the RTL as it stands ``link_in_reset`` rises in the same cycle as the
+reset of the link layers, so a credit or valid register that was set in the
+cycle before is still high in its first cycle. The link pin check stops the
+resets run at cycle 932 and the reset_pins run at cycle 3,796, both with
+``link1_in_credit is high while link_in_reset is high``. The barrier takes an
+``arm`` that meets the release of its own target and then lets the target
+pass, so the arm_release run stops at cycle 5,349 with ``enable change to step
+558 is armed (STATUS 00000029, ERROR 00000000) while steps up to 571 are
+released without go``. With the barrier refusing such an arm and
+``link_in_reset`` raised a cycle after the reset of the link layers, the two
+new runs pass in 25,977 and 11,221 cycles and the resets run passes. The bist
+run then fails, because ``link_in_reset`` also falls a cycle later and
+``test_bist_done`` is high in the last two cycles of the BIST reset.
+
+The first ten runs also passed from a start of all ones and from
 ``+verilator+rand+reset+2`` with ``+verilator+seed+6`` and with
 ``+verilator+seed+11``.
 
@@ -458,7 +508,8 @@ Planted faults
 --------------
 
 ``make bench-selftest`` shows that the checks of the BIST sequence, of the
-local bus rates and of the egress queues fail on a bad design. Each case in ``tests/cases`` is a patch of one RTL file,
+local bus rates, of the egress queues, of enable arms and of the link pins in
+reset fail on a bad design. Each case in ``tests/cases`` is a patch of one RTL file,
 applied to a copy under ``build/tb/cases``, and the named run must stop
 with the given failure.
 
@@ -480,8 +531,21 @@ with the given failure.
    * - ``etu_tb_egress_tail.patch``
      - the egress queue writes every flit to entry 0
      - traffic, a frame on link 0 that differs from the one the core sent
+   * - ``etu_tb_arm_release.patch``
+     - the barrier takes an ``arm`` in the cycle in which it releases the
+       arm's target
+     - arm_release, an enable change armed while steps past its target are
+       released
+   * - ``etu_tb_reset_pins.patch``
+     - ``link_in_reset`` rises in the same cycle as the reset of the link
+       layers
+     - reset_pins, a link credit or valid high while ``link_in_reset`` is
+       high
 
-All four cases fail as stated.
+The first four cases fail as stated on the RTL as it stands. The last two
+undo the corrections of ``etu_barrier.v`` and ``etu_tac.v`` described under
+Results, so they apply only to RTL that has them, and there they fail as
+stated.
 
 Readings of the specification
 -----------------------------
@@ -525,6 +589,16 @@ below.
      - 32 bits.
    * - A write to a read-only register.
      - OKAY with no effect.
+   * - An ``arm`` that meets the release of its own target.
+     - Either refused with ``enable_passed`` and nothing armed, or armed
+       with the target held until ``go``.
+   * - A ``cancel`` of an enable change with ``go`` seen that meets the
+       release of its target.
+     - Either the change is made, with no flag or with ``control_refused``
+       (the cancel came a cycle late), or the cancel wins with no flag and
+       ``ENABLE_ACTIVE`` unchanged. The interface manual gives only the
+       change made without a flag, and the bench cannot tell the exact
+       cycle of the write.
    * - ``ERROR`` after BIST.
      - Back at zero, since BIST ends with a core reset of every unit except
        the test controller.
