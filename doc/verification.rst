@@ -113,8 +113,8 @@ bits of a token of the current or next step.
    * - BIST sequence
      - ``link_in_reset`` is high for exactly 3,859 cycles of a BIST
        (3,840 of March C-, 2 of collection, 16 of closing reset and the
-       cycle that clears ``busy``, one register behind the test
-       controller), and ``test_bist_done`` is high in the last of them only.
+       cycle that clears ``busy``, one cycle behind ``unit_reset`` at both
+       ends), and ``test_bist_done`` is high in the last two of them only.
    * - registers and responses
      - Reset values, widths, read-back, the common snapshot of ``_HI``
        reads, write-only and read-only registers, and the responses OKAY,
@@ -521,7 +521,7 @@ with the given failure.
      - run and failure
    * - ``etu_tb_bist_done_early.patch``
      - ``test_bist_done`` set in every cycle of the closing reset
-     - bist, ``test_bist_done`` high in 16 cycles of the BIST reset
+     - bist, ``test_bist_done`` high in 17 cycles of the BIST reset
    * - ``etu_tb_bist_short.patch``
      - March C- finishes one cycle early
      - bist, ``link_in_reset`` held for 3,858 cycles

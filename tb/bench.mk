@@ -44,7 +44,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/run.%.log)
 # planted RTL faults, the run that must find each and the start of its failure
 BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins
 BENCH_CASE_RUN_bist_done_early := bist
-BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 16 cycles of the BIST reset
+BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 17 cycles of the BIST reset
 BENCH_CASE_RUN_bist_short := bist
 BENCH_CASE_EXPECT_bist_short := BENCH FAIL BIST holds link_in_reset for 3858 cycles
 BENCH_CASE_RUN_ahead_kept := workload

@@ -2085,9 +2085,10 @@ module etu_tb;
     end
     clear_core_state();
     $display("BIST took %0d cycles, link_in_reset high for %0d", cycle - start, bist_reset_cycles);
-    // link_in_reset follows the test controller by one register, so it is high for 3840 + 2 + 16 + 1 cycles
+    // link_in_reset follows unit_reset one cycle later at both ends, so it is high for 3840 + 2 + 16 + 1 cycles
+    // and falls two cycles after done is set
     if (bist_reset_cycles != 3859) fail($sformatf("BIST holds link_in_reset for %0d cycles, expected 3859", bist_reset_cycles));
-    if (bist_done_early != 1) fail($sformatf("test_bist_done is high in %0d cycles of the BIST reset, expected the last one only", bist_done_early));
+    if (bist_done_early != 2) fail($sformatf("test_bist_done is high in %0d cycles of the BIST reset, expected the last two only", bist_done_early));
     bist_hold = 0;
     wait_cycles(12);
     cfg_expect(BIST_STATUS, status_expected);
