@@ -52,7 +52,9 @@
       "+test=errors +seed=7 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=bist +seed=8",
       "+test=axi +seed=9",
-      "+test=traffic +seed=10"
+      "+test=traffic +seed=10",
+      "+test=arm_release +seed=11",
+      "+test=reset_pins +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

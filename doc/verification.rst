@@ -375,10 +375,11 @@ taken.
 Results
 -------
 
-The runs were made with Verilator 5.046 on the RTL as it stands, with the
-macro models of ``tb/models`` and the cell models of ``tb/cells``. The bench
-check of the sign-off run gives 5.9 s of simulation for the ten runs
-together (``rtl_simulation_s``), against the budget of 40 s.
+The runs were made with Verilator 5.046 on the RTL of commit 1fd7ebb, with
+the macro models of ``tb/models`` and the cell models of ``tb/cells``
+(``make bench``). The bench check of the sign-off run (``make function``)
+gives 6.1 s of simulation for the twelve runs together
+(``rtl_simulation_s``), against the budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -391,60 +392,46 @@ together (``rtl_simulation_s``), against the budget of 40 s.
      - 5,595
    * - latency
      - pass
-     - 2,197
+     - 2,209
    * - resets
-     - fails, see below
+     - pass
      - 7,053
    * - order
      - pass
-     - 8,395
+     - 8,205
    * - schedule
      - pass
-     - 19,585
+     - 19,537
    * - enables
      - pass
-     - 3,287
+     - 3,259
    * - errors
      - pass
-     - 2,351
+     - 2,331
    * - bist
      - pass
-     - 12,395
+     - 12,407
    * - axi
      - pass
-     - 5,187
+     - 5,197
    * - traffic
      - pass
-     - 19,403
+     - 19,607
    * - arm_release
-     - fails, see below
-     -
+     - pass
+     - 25,977
    * - reset_pins
-     - fails, see below
-     -
+     - pass
+     - 11,221
 
-On the RTL as it stands ``link_in_reset`` rises in the same cycle as the
-reset of the link layers, so a credit or valid register that was set in the
-cycle before is still high in its first cycle. The link pin check stops the
-resets run at cycle 932 and the reset_pins run at cycle 3,796, both with
-``link1_in_credit is high while link_in_reset is high``. The barrier takes an
-``arm`` that meets the release of its own target and then lets the target
-pass, so the arm_release run stops at cycle 5,349 with ``enable change to step
-558 is armed (STATUS 00000029, ERROR 00000000) while steps up to 571 are
-released without go``. With the barrier refusing such an arm and
-``link_in_reset`` raised a cycle after the reset of the link layers, the two
-new runs pass in 25,977 and 11,221 cycles and the resets run passes. The bist
-run then fails, because ``link_in_reset`` also falls a cycle later and
-``test_bist_done`` is high in the last two cycles of the BIST reset.
-
-The first ten runs also passed from a start of all ones and from
-``+verilator+rand+reset+2`` with ``+verilator+seed+6`` and with
-``+verilator+seed+11``.
+All twelve runs also passed on that RTL from a start of all ones
+(``+verilator+rand+reset+1``) and from ``+verilator+rand+reset+2`` with
+``+verilator+seed+6`` and with ``+verilator+seed+11``.
 
 Coverage and mutants
 --------------------
 
-Both figures come from the sign-off command over the ten runs of the bench,
+Both figures come from the sign-off command over the twelve runs of the bench,
 with no extra bench, no exclusion and no module kept from mutation:
 
 .. code-block:: none
@@ -488,7 +475,7 @@ configuration reset during the read. Three mutants survive:
        its own tag equal to the wrong one, which needs the lane two steps
        behind the release with the local bit off. The traffic run makes the
        three-tag jump, but not that alignment.
-   * - ``etu_barrier.v:306``, the barrier's ``enable_refused`` never
+   * - ``etu_barrier.v:313``, the barrier's ``enable_refused`` never
        pulses
      - The register file already refuses every command that is illegal
        when it is written. The barrier's own refusal matters only for a
@@ -542,10 +529,8 @@ with the given failure.
      - reset_pins, a link credit or valid high while ``link_in_reset`` is
        high
 
-The first four cases fail as stated on the RTL as it stands. The last two
-undo the corrections of ``etu_barrier.v`` and ``etu_tac.v`` described under
-Results, so they apply only to RTL that has them, and there they fail as
-stated.
+Every case fails as stated on the RTL of commit 1fd7ebb (``make
+bench-selftest``).
 
 Readings of the specification
 -----------------------------
