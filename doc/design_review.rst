@@ -55,16 +55,19 @@ they cite, with setup +5.4 ps at SS and hold +3.0 ps at FF.
      - A link disable reaches one chip before the other and both hang.
      - high
      - Enable changes name a target step and are armed, then released with
-       go, on every chip.
-     - bench ``enables``; message model
+       go, on every chip. An arm that meets the release of its own target
+       is refused with ``enable_passed``.
+     - bench ``enables`` and ``arm_release``; message model
    * - R5
      - A core reset alone clears a frame buffer holding 126 flits, whose
        credits never return.
      - high
      - The core reset is also the reset of the link layers, ``link_in_reset``
        tells the router to hold its ends in reset, and both ends restart from
-       full credit.
-     - bench ``resets``
+       full credit. ``link_in_reset`` rises only once the link credit and
+       valid registers are clear.
+     - bench ``resets`` and ``reset_pins``, and the link pin check of every
+       run
    * - R6
      - The local mark reaches the barrier while the last frame of its step
        still waits for a credit, so the token overtakes the frame.
@@ -221,8 +224,12 @@ they cite, with setup +5.4 ps at SS and hold +3.0 ps at FF.
    * - R28
      - One shift phase holds 44% of the instances, and the bands do not fit.
      - medium
-     - Groups by flop count, bands recomputed at the first synthesis.
-     - synthesis flop count per phase; floorplan manual
+     - Groups by flop count, each a quarter of the scan flops within 5%;
+       bands recomputed at the first synthesis.
+     - ``scan:phases`` of ``make flow-check``, which fails outside 5% and
+       fails on the damaged database of ``make flow-check-selftest``;
+       run ``release-3d6b8cb``: 3,428, 3,235, 3,403 and 3,421 scan
+       flops, within 4.1% of a quarter
    * - R29
      - IR drop exceeds the limit at the power that sign-off counts.
      - high

@@ -253,17 +253,16 @@ Shift
      - phase group
    * - ``scan_clk0``
      - 0 ns
-     - links 0 to 3, local input
+     - links 0 to 3, schedule
    * - ``scan_clk1``
      - 1.25 ns
-     - links 4 to 7, local output
+     - links 4 to 7, reset synchronizers, test controller, BIST
    * - ``scan_clk2``
      - 2.5 ns
-     - merge engine
+     - merge engine, barrier, local input
    * - ``scan_clk3``
      - 3.75 ns
-     - configuration, barrier, schedule, BIST, test controller, AXI4-Lite
-       slave
+     - configuration, local output, AXI4-Lite slave
 
 The shift clocks run at 200 MHz with a 50% duty cycle, staggered by a
 quarter period, so that the four groups draw their shift current at
@@ -272,30 +271,30 @@ timed against the shift clock of chain ``c``'s first flop and ``scan_out[c]``
 against that of its last, as the table below gives. A chain shifts from
 later to earlier phases only.
 
-.. list-table:: Chains of run ``route-c188119``
+.. list-table:: Chains of run ``release-3d6b8cb``
    :header-rows: 1
 
    * - chains
      - length
      - first phase
      - last phase
-   * - 0 to 2
+   * - 0 to 3
      - 843
      - 3
      - 3
-   * - 3
-     - 843
-     - 3
-     - 2
    * - 4
      - 843
+     - 3
+     - 2
+   * - 5 to 7
+     - 843
      - 2
      - 2
-   * - 5
+   * - 8
      - 843
      - 2
      - 1
-   * - 6 to 10
+   * - 9 and 10
      - 843
      - 1
      - 1
@@ -303,16 +302,16 @@ later to earlier phases only.
      - 843
      - 1
      - 0
-   * - 12 and 13
+   * - 12 to 14
      - 843
      - 0
      - 0
-   * - 14 and 15
+   * - 15
      - 842
      - 0
      - 0
 
-The chains hold 13,486 flops. Every scan flop passes its inverted output to
+The chains hold 13,487 flops. Every scan flop passes its inverted output to
 the next, so a chain of odd length returns the complement of what was shifted
 in. The lengths, phases and flop names of each layout are in its
 ``scan_chains.txt``, which ``make scan-sim`` checks against the final

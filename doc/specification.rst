@@ -352,17 +352,20 @@ its inputs are held low.
      - units
    * - 0
      - ``scan_clk0``
-     - links 0 to 3, local input
+     - links 0 to 3, schedule
    * - 1
      - ``scan_clk1``
-     - links 4 to 7, local output
+     - links 4 to 7, reset synchronizers, test controller, BIST
    * - 2
      - ``scan_clk2``
-     - merge engine
+     - merge engine, barrier, local input
    * - 3
      - ``scan_clk3``
-     - configuration, barrier, schedule, BIST, test controller, AXI4-Lite
-       slave
+     - configuration, local output, AXI4-Lite slave
+
+The units are grouped by flop count, so that each shift clock drives a
+quarter of the scan flops within 5%. The tester supply caps the current of
+each shift edge, and a group of a third of the flops would draw a third more.
 
 There are sixteen scan chains, four per phase group. A chain crosses phases
 only from a later phase to an earlier one, because a crossing towards a later
