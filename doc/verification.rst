@@ -449,7 +449,7 @@ with no extra bench, no exclusion and no module kept from mutation:
      - 941 of 941 (100%)
      - 90%
    * - branches
-     - 396 of 396 (100%)
+     - 399 of 399 (100%)
      - 90%
    * - mutants over all modules
      - 28 of 30 caught (93.3%), one more set aside as a RAM's idle pins
