@@ -42,7 +42,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/run.%.log)
 	done
 
 # planted RTL faults, the run that must find each and the start of its failure
-BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins
+BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins barrier_refusal
 BENCH_CASE_RUN_bist_done_early := bist
 BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 17 cycles of the BIST reset
 BENCH_CASE_RUN_bist_short := bist
@@ -55,6 +55,8 @@ BENCH_CASE_RUN_arm_release := arm_release
 BENCH_CASE_EXPECT_arm_release := BENCH FAIL enable change to step .* is armed (STATUS .*) while steps up to .* are released without go
 BENCH_CASE_RUN_reset_pins := reset_pins
 BENCH_CASE_EXPECT_reset_pins := BENCH FAIL link[0-7]_.* is high while link_in_reset is high
+BENCH_CASE_RUN_barrier_refusal := arm_release
+BENCH_CASE_EXPECT_barrier_refusal := BENCH FAIL cancels written .* cycles before the edge beat of their target both let the change through without a flag
 
 bench-selftest: $(BENCH_CASES:%=$(BENCH_DIR)/cases/%.found)
 	@cat $^

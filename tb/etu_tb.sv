@@ -540,6 +540,7 @@ module etu_tb;
 
   // axi
   longint    axi_address_cycle;
+  longint    axi_write_cycle;
   bit        axi_bready_hold;
   bit        axi_request;
   bit        axi_request_write;
@@ -1323,6 +1324,8 @@ module etu_tb;
         read_data = write ? 0 : cfg_rdata;
       end
       if (address_now) axi_address_cycle = cycle + 1;
+      if (write && (address_now || data_now) && (address_done || address_now) && (data_done || data_now))
+        axi_write_cycle = cycle + 1;
       cfg_tick();
       if (!rst_cfg_n) begin
         cfg_awvalid = 0;
@@ -2694,6 +2697,10 @@ module etu_tb;
     cfg_expect(ENABLE_ACTIVE, 9'h101);
   endtask
 
+  function automatic int cancel_rank(string outcome);
+    return outcome == "refused" ? 0 : outcome == "made" ? 1 : 2;
+  endfunction
+
   task automatic test_arm_release();
     bit [31:0] status;
     bit [31:0] errors;
@@ -2704,7 +2711,9 @@ module etu_tb;
     int taken;
     int refused;
     int made;
-    int withdrawn;
+    int shortest;
+    int longest;
+    string cancel_outcome[int];
     string outcomes;
     traffic_pattern = PATTERN_NONE;
     bring_up(9'h100);
@@ -2783,10 +2792,13 @@ module etu_tb;
 
     // cancel of a change with go seen, against the release of its target. Both outcomes give the same
     // pins up to the next mark, which the cores keep back until the registers have told which one it is.
-    made = 0;
-    withdrawn = 0;
     outcomes = "";
+    shortest = 1 << 30;
+    longest = -(1 << 30);
     for (int delay = 0; delay < 40 + zero; delay++) begin
+      longint cancel_cycle;
+      int lead;
+      string outcome;
       hold_mark(held);
       target = held + 1;
       if (partner_sent_step[0] < held) fail($sformatf("bench: link 0 has not sent token %0d", held));
@@ -2800,6 +2812,7 @@ module etu_tb;
         begin
           wait_cycles(12);
           cfg_write(ENABLE_CONTROL, 4);
+          cancel_cycle = axi_write_cycle;
         end
         begin
           wait_cycles(delay);
@@ -2810,6 +2823,7 @@ module etu_tb;
       join
       wait_cycles(40);
       if (edge_next != target + 1) fail($sformatf("the barrier is at step %0d with the mark of step %0d held", edge_next - 1, target));
+      lead = int'(edge_cycle - cancel_cycle);
       cfg_read(STATUS, status);
       cfg_read(ERROR, errors);
       cfg_read(ENABLE_ACTIVE, enables);
@@ -2819,16 +2833,21 @@ module etu_tb;
           fail($sformatf("enable change to step %0d is made and its cancel sets ERROR %h", target, errors));
         change_step.push_back(target);
         change_set.push_back(9'h100);
+        outcome = errors != 0 ? "refused" : "made";
         if (errors != 0) clear_errors(errors);
-        made++;
-        outcomes = {outcomes, "m"};
       end else if (enables == 9'h101) begin
         if (errors != 0) fail($sformatf("cancel of the change to step %0d wins and sets ERROR %h", target, errors));
-        withdrawn++;
-        outcomes = {outcomes, "c"};
+        outcome = "cancelled";
       end else begin
         fail($sformatf("ENABLE_ACTIVE reads %h after a cancel that met step %0d", enables, target));
       end
+      if (cancel_outcome.exists(lead) && cancel_outcome[lead] != outcome)
+        fail($sformatf("cancels written %0d cycles before the edge beat of their target end %s and then %s",
+                       lead, cancel_outcome[lead], outcome));
+      cancel_outcome[lead] = outcome;
+      if (lead < shortest) shortest = lead;
+      if (lead > longest) longest = lead;
+      outcomes = {outcomes, outcome.substr(0, 0)};
 
       // token target+1 on link 0 follows the outcome that the registers gave
       core_mark_hold = 0;
@@ -2836,7 +2855,27 @@ module etu_tb;
       if (enables == 9'h100) link_join();
     end
     $display("cancel against the release of its target, mark delayed 0 to 39 cycles: %s", outcomes);
-    if (made == 0 || withdrawn == 0) fail("bench: the cancel sweep does not cross the release of its target");
+
+    // from the latest cancel to the earliest: refused, then at most one lead that makes the change
+    // without a flag, then cancelled
+    made = 0;
+    for (int lead = shortest; lead <= longest; lead++) begin
+      if (!cancel_outcome.exists(lead)) begin
+        fail($sformatf("bench: the cancel sweep misses a cancel %0d cycles before the edge beat of its target", lead));
+        break;
+      end
+      if (lead > shortest && cancel_rank(cancel_outcome[lead]) < cancel_rank(cancel_outcome[lead - 1]))
+        fail($sformatf("a cancel written %0d cycles before the edge beat of its target ends %s, one written %0d cycles before ends %s",
+                       lead, cancel_outcome[lead], lead - 1, cancel_outcome[lead - 1]));
+      if (cancel_outcome[lead] == "made") made++;
+      if (made > 1) begin
+        fail($sformatf("cancels written %0d and %0d cycles before the edge beat of their target both let the change through without a flag",
+                       lead - 1, lead));
+        break;
+      end
+    end
+    if (cancel_outcome[shortest] != "refused" || cancel_outcome[longest] != "cancelled")
+      fail("bench: the cancel sweep does not cross the release of its target");
     finish_run();
   endtask
 
@@ -2943,6 +2982,7 @@ module etu_tb;
     latency_step = -1;
     held_back = 0;
     axi_address_cycle = 0;
+    axi_write_cycle = 0;
     axi_bready_hold = 0;
     for (int k = 0; k < LINKS + zero; k++) begin
       partner_return_every[k] = 1;
