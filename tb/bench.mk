@@ -42,7 +42,7 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/run.%.log)
 	done
 
 # planted RTL faults, the run that must find each and the start of its failure
-BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins barrier_refusal
+BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins barrier_refusal tag_jump
 BENCH_CASE_RUN_bist_done_early := bist
 BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 17 cycles of the BIST reset
 BENCH_CASE_RUN_bist_short := bist
@@ -57,6 +57,8 @@ BENCH_CASE_RUN_reset_pins := reset_pins
 BENCH_CASE_EXPECT_reset_pins := BENCH FAIL link[0-7]_.* is high while link_in_reset is high
 BENCH_CASE_RUN_barrier_refusal := arm_release
 BENCH_CASE_EXPECT_barrier_refusal := BENCH FAIL cancels written .* cycles before the edge beat of their target both let the change through without a flag
+BENCH_CASE_RUN_tag_jump := traffic
+BENCH_CASE_EXPECT_tag_jump := BENCH FAIL lane 2 delivers .* of link 5 tag .*, expected .* of link 5 step
 
 bench-selftest: $(BENCH_CASES:%=$(BENCH_DIR)/cases/%.found)
 	@cat $^

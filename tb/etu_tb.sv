@@ -479,6 +479,10 @@ module etu_tb;
   int        group_count[LINKS][$];
   bit        group_closed[LINKS][$];
   bit [63:0] deliver_data[LINKS][$];
+  longint    delivered_cycle[LINKS];
+  int        delivered_step[LINKS];
+  longint    first_frame_cycle[LINKS];
+  int        first_frame_step[LINKS];
   int        lane_step[LANES];
   int        lane_side[LANES];
   int        out_ready_percent;
@@ -511,6 +515,7 @@ module etu_tb;
   localparam int PATTERN_RANDOM = 1;
   localparam int PATTERN_WORKLOAD = 2;
   localparam int PATTERN_ORDER = 3;
+  localparam int PATTERN_JUMP = 4;
   int  traffic_pattern;
   int  frames_min;
   int  frames_max;
@@ -520,6 +525,7 @@ module etu_tb;
   int  inject_over_link;
   int  token_like_percent;
   bit  traffic_quiet;
+  int  jump_step;
 
   // figures
   bit     measure;
@@ -622,6 +628,10 @@ module etu_tb;
     group_count[k].delete();
     group_closed[k].delete();
     deliver_data[k].delete();
+    delivered_cycle[k] = 0;
+    delivered_step[k] = -1;
+    first_frame_cycle[k] = 0;
+    first_frame_step[k] = -1;
   endfunction
 
   function automatic void clear_core_state();
@@ -703,6 +713,10 @@ module etu_tb;
         end
         return (k % 2 == 0) ? even : odd;
       end
+      PATTERN_JUMP: begin
+        if (k % 2 == 0) return step == jump_step ? FRAME_LIMIT : 0;
+        return (step == jump_step - 1 || step == jump_step + 2) ? 2 : 0;
+      end
       PATTERN_ORDER: begin
         if (k < 2) return FRAME_LIMIT;
         if (k == 2) return (salt == 1 && step % 2 == 0) ? FRAME_LIMIT : below(4);
@@ -771,6 +785,10 @@ module etu_tb;
       end
       group_count[k][group] = group_count[k][group] + 1;
       deliver_data[k].push_back(data);
+      if (group_count[k][group] == 1) begin
+        first_frame_cycle[k] = cycle;
+        first_frame_step[k] = step;
+      end
     end
   endfunction
 
@@ -1036,6 +1054,8 @@ module etu_tb;
       if (local_out_lane_valid[j]) begin
         int step;
         step = lane_frame(j, local_out_lane_link[j], local_out_lane_tag[2 * j +: 2], data);
+        delivered_cycle[2 * j + local_out_lane_link[j]] = cycle;
+        delivered_step[2 * j + local_out_lane_link[j]] = step;
         if (measure && step > measure_from) begin
           if (!out_first.exists(step)) begin
             out_first[step] = cycle;
@@ -2492,6 +2512,8 @@ module etu_tb;
 
   task automatic test_traffic();
     int held;
+    int target;
+    bit [8:0] jump_leads[LANES][4];
     traffic_pattern = PATTERN_RANDOM;
     frames_min = 1;
     frames_max = FRAME_LIMIT;
@@ -2525,6 +2547,43 @@ module etu_tb;
     wait_edge(edge_next + 20);
     out_ready_percent = 100;
     wait_edge(edge_next + 4);
+
+    // the local bit off, so that a lane can fall two steps behind the release. In each round the even link
+    // of every lane sends 60 frames in step s while the local output stalls, and the odd link sends frames
+    // in s-1 and s+2 only, so that its first frame of s+2 comes into an empty buffer three tags on at about
+    // the time that the lane leaves the even link.
+    traffic_pattern = PATTERN_JUMP;
+    for (int k = 0; k < LINKS + zero; k++) partner_delay_max[k] = 0;
+    target = edge_next + 4;
+    enable_change(target, 9'h0FF, 1);
+    wait_edge(target + 4);
+    foreach (jump_leads[j, tag]) jump_leads[j][tag] = 0;
+    for (int tag = 0; tag < 4 + zero; tag++) begin
+      for (int stall = 0; stall < 16 + zero; stall++) begin
+        jump_step = edge_next + 2;
+        for (int k = 0; k < LINKS + zero; k++)
+          if (partner_resp_step[k] + 3 > jump_step) jump_step = partner_resp_step[k] + 3;
+        while (jump_step % 4 != tag) jump_step++;
+        wait_edge(jump_step);
+        out_ready_percent = 0;
+        wait_cycles(stall);
+        out_ready_percent = 100;
+        wait_edge(jump_step + 4);
+        for (int j = 0; j < LANES + zero; j++) begin
+          int lead;
+          if (delivered_step[2 * j] != jump_step || first_frame_step[2 * j + 1] != jump_step + 2)
+            fail($sformatf("bench: lane %0d is not given frames of steps %0d and %0d", j, jump_step, jump_step + 2));
+          lead = int'(delivered_cycle[2 * j] - first_frame_cycle[2 * j + 1]);
+          if (lead >= 0 && lead < 9) jump_leads[j][tag][lead] = 1;
+        end
+      end
+    end
+
+    // the last even frame of s must leave 0 to 8 cycles after the first odd frame of s+2 comes in
+    for (int j = 0; j < LANES + zero; j++)
+      for (int tag = 0; tag < 4 + zero; tag++)
+        if (jump_leads[j][tag] != 9'h1FF)
+          fail($sformatf("bench: the stalls give lane %0d only the leads %b at tag %0d", j, jump_leads[j][tag], tag));
     finish_run();
   endtask
 
@@ -2968,6 +3027,7 @@ module etu_tb;
     frames_max = 0;
     token_like_percent = 0;
     traffic_quiet = 0;
+    jump_step = -10;
     measure = 0;
     measure_from = 0;
     in_bits = 0;
