@@ -301,10 +301,19 @@ the macros use ``tb/models``.
        link in turn returns no egress credit until its egress queue is full
        and the local input is held back, then one credit in four cycles,
        with 40 to 60 frames a step. Then sparse steps again with 50%
-       back-pressure on the local output.
+       back-pressure on the local output. Then the local bit off, partners
+       that answer at once, and 64 rounds over the four tags of a step
+       ``s``. In each round the even link of every lane sends 60 frames in
+       ``s`` while the local output stalls for 0 to 15 cycles from edge beat
+       ``s``, and the odd link sends two frames in ``s-1`` and two in
+       ``s+2`` only. The first frame of ``s+2`` then comes into an empty
+       buffer three tags on at about the time that the lane leaves the even
+       link.
      - All scoreboards. The run fails unless every link's egress queue
        fills (ETU credits at 2 or fewer and the local input held back) in
-       its turn.
+       its turn, and unless for every lane and every tag the rounds put the
+       last even frame of ``s`` on the local output at each of 0 to 8
+       cycles after the first odd frame of ``s+2`` enters its link.
      - R1, R6, R20, R23
    * - ``+test=arm_release +seed=11``
      - The local bit alone, no link and no frames. The cores keep back the
@@ -319,9 +328,16 @@ the macros use ``tb/models``.
      - After each ``arm``, either ``enable_passed`` with nothing armed and
        the target released, or ``enable_armed`` and ``enable_waiting`` with
        ``STEP`` at ``s``, then ``ENABLE_ACTIVE`` of 0 from the target on
-       after ``go``. After each ``cancel``, nothing armed, and either the
-       change made or the cancel winning with no flag, with link 0's tokens
-       following ``ENABLE_ACTIVE``. Each sweep must give both outcomes.
+       after ``go``. The arm sweep must give both outcomes. After each
+       ``cancel``, nothing armed, and either the change made or the cancel
+       winning with no flag, with link 0's tokens following
+       ``ENABLE_ACTIVE``. The lead of a cancel is the number of cycles from
+       its write to the edge beat of its target. Taken from the shortest
+       lead to the longest, the outcomes must be the change made with
+       ``control_refused``, then the change made without a flag at one lead
+       at most, then the cancel winning. Every lead from the first to the
+       last must occur, each with one outcome only, and the sweep must start
+       refused and end with the cancel winning.
      - R4, R35
    * - ``+test=reset_pins +seed=12``
      - All eight links and both local buses with 60 frames a step, partners
@@ -375,10 +391,10 @@ taken.
 Results
 -------
 
-The runs were made with Verilator 5.046 on the RTL of commit 1fd7ebb, with
-the macro models of ``tb/models`` and the cell models of ``tb/cells``
-(``make bench``). The bench check of the sign-off run (``make function``)
-gives 6.1 s of simulation for the twelve runs together
+The runs were made with Verilator 5.046 on commit 31ea5ea, whose RTL is
+that of commit 1fd7ebb, with the macro models of ``tb/models`` and the cell
+models of ``tb/cells`` (``make bench``). The bench check of the sign-off run
+(``make function``) gives 9.1 s of simulation for the twelve runs together
 (``rtl_simulation_s``), against the budget of 40 s.
 
 .. list-table::
@@ -416,7 +432,7 @@ gives 6.1 s of simulation for the twelve runs together
      - 5,197
    * - traffic
      - pass
-     - 19,607
+     - 26,003
    * - arm_release
      - pass
      - 25,977
@@ -424,7 +440,7 @@ gives 6.1 s of simulation for the twelve runs together
      - pass
      - 11,221
 
-All twelve runs also passed on that RTL from a start of all ones
+All twelve runs also passed on that commit from a start of all ones
 (``+verilator+rand+reset+1``) and from ``+verilator+rand+reset+2`` with
 ``+verilator+seed+6`` and with ``+verilator+seed+11``.
 
@@ -432,12 +448,12 @@ Coverage and mutants
 --------------------
 
 Both figures come from the sign-off command over the twelve runs of the bench,
-with no extra bench, no exclusion and no module kept from mutation:
+with no extra bench, no exclusion and no module kept from mutation. They were
+taken on commit 31ea5ea with ``make function SIGNOFF_THREADS=4``, which runs:
 
 .. code-block:: none
 
-   signoff run signoff/etu.toml --only design,bench,coverage -j 3 --out build/cover/coverage
-   signoff run signoff/etu.toml --only mutants -j 3 --out build/cover/mutants
+   signoff run signoff/etu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +468,7 @@ with no extra bench, no exclusion and no module kept from mutation:
      - 399 of 399 (100%)
      - 90%
    * - mutants over all modules
-     - 28 of 30 caught (93.3%), one more set aside as a RAM's idle pins
+     - 30 of 30 caught (100%), one more set aside as a RAM's idle pins
      - 26 of 30
    * - mutants in control logic
      - 19 of 20 caught (95%), one more proved equivalent
@@ -460,30 +476,13 @@ with no extra bench, no exclusion and no module kept from mutation:
 
 The else arm of the read state in the AXI4-Lite slave is reached only by a
 read whose address is withdrawn, which the resets run does with a
-configuration reset during the read. Three mutants survive:
+configuration reset during the read. One mutant survives:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run catches it
-   * - ``etu_frame_buffer.v:117``, bit 1 of ``tag_after_3`` stuck at 0 in
-       link 5
-     - The head tag takes a wrong value for one cycle when a frame three
-       tags on arrives at an empty buffer, and the search puts it right in
-       the next cycle. The lane sees it only if it reads in that cycle with
-       its own tag equal to the wrong one, which needs the lane two steps
-       behind the release with the local bit off. The traffic run makes the
-       three-tag jump, but not that alignment.
-   * - ``etu_barrier.v:313``, the barrier's ``enable_refused`` never
-       pulses
-     - The register file already refuses every command that is illegal
-       when it is written. The barrier's own refusal matters only for a
-       ``cancel`` written in the cycle in which the release consumes the
-       change. A ``cancel`` written one cycle earlier meets the release in
-       the barrier, and the change then takes effect without a flag. The
-       ports cannot tell these two cycles apart without the internal cycle
-       of the write.
    * - ``etu_sram_frame.v:23``, ``bist_in_range`` inverted in link 4
        (control)
      - The collar then tests the 128 words over addresses 128 to 255
@@ -495,10 +494,13 @@ Planted faults
 --------------
 
 ``make bench-selftest`` shows that the checks of the BIST sequence, of the
-local bus rates, of the egress queues, of enable arms and of the link pins in
-reset fail on a bad design. Each case in ``tests/cases`` is a patch of one RTL file,
-applied to a copy under ``build/tb/cases``, and the named run must stop
-with the given failure.
+local bus rates, of the egress queues, of enable arms and cancels, of the
+local output and of the link pins in reset fail on a bad design. Each case in
+``tests/cases`` is a patch of the RTL, applied to a copy under
+``build/tb/cases``, and the named run must stop with the given failure. A
+case patches one file, except ``etu_tb_tag_jump.patch``, which also passes
+the link number to the frame buffers in ``etu.v`` so that its fault is in
+link 5 only.
 
 .. list-table::
    :header-rows: 1
@@ -528,9 +530,19 @@ with the given failure.
        layers
      - reset_pins, a link credit or valid high while ``link_in_reset`` is
        high
+   * - ``etu_tb_barrier_refusal.patch``
+     - the barrier never refuses a command, so a ``cancel`` that reaches
+       it after the release of its target goes without ``control_refused``
+     - arm_release, cancels at two adjacent leads (15 and 16 cycles) that
+       both let the change through without a flag
+   * - ``etu_tb_tag_jump.patch``
+     - bit 1 of ``tag_after_3`` held at 0 in the frame buffer of link 5, so
+       the head tag is wrong for a cycle when a frame three tags on comes
+       into an empty buffer
+     - traffic, lane 2 delivers a frame of link 5 other than the one
+       expected (the second frame of a step in place of its first)
 
-Every case fails as stated on the RTL of commit 1fd7ebb (``make
-bench-selftest``).
+Every case fails as stated on commit 31ea5ea (``make bench-selftest``).
 
 Readings of the specification
 -----------------------------
@@ -557,11 +569,10 @@ below.
      - Not allowed, since such a beat carries nothing.
    * - A ``cancel`` of an enable change with ``go`` seen that meets the
        release of its target.
-     - Either the change is made, with no flag or with ``control_refused``
-       (the cancel came a cycle late), or the cancel wins with no flag and
-       ``ENABLE_ACTIVE`` unchanged. The interface manual gives only the
-       change made without a flag, and the bench cannot tell the exact
-       cycle of the write.
+     - The interface manual gives the outcome by the cycle in which the
+       cancel reaches the barrier, which the ports do not show, so the bench
+       does not fix the lead at which the change is made without a flag
+       (see the arm_release run).
    * - ``ERROR`` after BIST.
      - Back at zero, since BIST ends with a core reset of every unit except
        the test controller.
