@@ -14,9 +14,11 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
-Run ``eco-486c297`` on the head of main (runs/eco_port.rst) changes none of
-these rows' outcomes: it meets every timing, clock and project check that
-they cite, with setup +5.4 ps at SS and hold +3.0 ps at FF.
+Run ``release-3d6b8cb``, the layout of the head of main (runs/release.rst),
+misses the project's clock-balance check, which rows citing the balance of
+the phase trees or of the port registers rest on: the functional trees
+spread over 31.8 ps at SS and the port registers over 42.6 ps. Those rows
+hold for release 1.0 only.
 
 .. list-table::
    :header-rows: 1

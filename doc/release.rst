@@ -126,26 +126,19 @@ ends with a non-zero status.
 After release 1.0
 -----------------
 
-The open item above is met on the head of main, in a layout that no tag
-names yet (runs/eco_port.rst):
-
-- Commit 6c40210 splits, in the ECO before its route, the clock branch
-  whose far leaf buffers clock u_local_in's lane counters. ``make
-  signoff`` from a clean checkout of it (run ``release-6c40210``, 222
-  minutes on 14 threads) gave SIGNOFF PASS and the release verdict SIGNOFF
-  PASS, with every project check passing but clock-balance: the port
-  registers at 30.8 ps at SS, the latest now gen_link[4]'s gated flit
-  clock (runs/release.rst).
-- Commit 486c297 adds RVT swaps of tree buffers above early port registers
-  to the ECO's hold stage. That stage on the ECO result of run
-  ``release-6c40210``, with the finish and GDS (run ``eco-486c297``),
-  signed off by ``make signoff SIGNOFF_FLOW=`` in a clone of commit 486c297,
-  gave SIGNOFF PASS and passed every project check: the port registers
-  within 28.9 ps of their mean at SS and 16.7 ps at FF.
-
-``signoff/pending`` is now empty. A clean-checkout ``make signoff`` of the
-head of main, its release verdict and a new tag are still to be made, so
-release 1.0 stays commit f2e2bdb.
+The head of main mends three faults of release 1.0 (runs/rtl_repair.rst):
+an enable ``arm`` that meets the release of its own target is refused with
+``enable_passed``, ``link_in_reset`` follows the reset of the link layers
+one cycle later at both ends, and the phase groups hold 3,428, 3,235,
+3,403 and 3,421 scan flops, each within 5% of a quarter (3,765, 4,900,
+2,184 and 2,637 in release 1.0). Its layout, run ``release-3d6b8cb``
+(runs/release.rst), misses the balance of the functional and shift trees
+(31.8 ps and 27.1 ps against 20 ps), of clk_core's port registers (42.6 ps
+against 30 ps) and sign-off's static IR drop on VDD (2.47% against 2.4%),
+which ``signoff/pending`` lists. No tag names it, so release 1.0 stays
+commit f2e2bdb. The earlier layouts of the head of main, runs
+``release-6c40210`` and ``eco-486c297`` (runs/eco_port.rst), were of the
+RTL before the repair.
 
 Weaknesses
 ----------

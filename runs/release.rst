@@ -7,7 +7,85 @@ empty, the whole flow and the whole sign-off in one command, followed by
 release 1.0; run ``release-9cc91f3`` is the earlier run, whose release
 verdict failed; run ``release-6c40210`` is a later one, with the ECO's
 branch split, on which the port registers missed the specification's
-30 ps by 0.8 ps.
+30 ps by 0.8 ps; run ``release-3d6b8cb`` lays out the RTL repair of
+runs/rtl_repair.rst.
+
+Run release-3d6b8cb
+-------------------
+
+Run ``release-3d6b8cb`` is ``make signoff`` from a clean checkout of commit
+3d6b8cb, the RTL repair of runs/rtl_repair.rst with the phase groups by flop
+count, run as the earlier release runs: a fresh ``git clone`` into a folder
+of its own, an empty environment apart from ``PATH``, ``FLOW_HOME`` and
+``PYTHON_EXE``, an empty ``HOME``, and::
+
+    make signoff FLOW_THREADS=14
+
+At 21:37 UTC, while the ECO ran, the checkout was moved to commit e499fa4
+(``git checkout``). That commit adds the bench's new runs and checks, their
+planted cases, the bench list of ``design.json`` and the manual
+corrections, and changes no file under ``rtl/``, ``constraints/``,
+``flow/``, ``scripts/`` or ``signoff/``, nor the Makefile, so the flow's
+remaining stages read the same inputs and the sign-off command and the
+project's checks ran on commit e499fa4. ``build/signoff/run.txt`` names the
+commit at the start, 3d6b8cb.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 18:57:39
+     -
+   * - synthesis
+     - 18:59:17
+     - 2 min
+   * - floorplan, scan insertion, placement
+     - 19:08:02
+     - 9 min
+   * - clock trees
+     - 19:17:52
+     - 10 min
+   * - global route, with hold repair (2,376 buffers)
+     - 19:45:20
+     - 27 min
+   * - detailed route and fill (1 h 47 min, 30.4 GB peak)
+     - 21:32:51
+     - 1 h 48 min
+   * - ECO: extraction, edits, repair and detailed route (1 h 37 min,
+       31.8 GB peak)
+     - 23:31:06
+     - 1 h 58 min
+   * - ECO hold stage
+     - 23:37:15
+     - 6 min
+   * - finish and GDS
+     - 23:42:47
+     - 6 min
+   * - the project's checks, beside the sign-off command
+     - 00:10
+     - 27 min
+
+Results (``runs/signoff_release-3d6b8cb.txt``,
+``runs/paths_release-3d6b8cb.txt``, ``runs/clock_tree_release-3d6b8cb.txt``,
+``runs/ir_release-3d6b8cb.txt``): the sign-off command had not finished when
+this record was written at 00:10 UTC: its constrained, clocks, exceptions,
+sdc and goals groups were still running, and of the rest every group passed
+(slack 36 of 36 items, electrical, routing, drc, lvs, gatesim, bench,
+coverage and mutants among them) but ir, which fails on VDD at 2.47%
+(17.3 mV) against 2.4%, at clkbuf_3_7_0_clk_group1_regs. Its verdict is
+therefore not SIGNOFF PASS. Of the project's checks every one passed but clock-balance:
+flow-check (phase groups within 4.1% of a quarter), hold-buffers 7.59%,
+ir-func 1.40%, ir-shift 1.26%, slvt-share 0%, capture-timing +184.9 ps,
+the four simulations of the final netlist, views and views-check.
+clock-balance read the functional trees 31.8 ps apart at SS and the shift
+trees 27.1 ps apart at FF against 20 ps, and clk_core's port registers
+within 42.6 ps of their mean at SS against 30 ps (runs/rtl_repair.rst). So
+``make signoff`` ended with a non-zero status. The release verdict, ``make
+gatesim-selftest`` and ``make views-selftest`` were not run on this layout,
+and no tag names it.
 
 Run release-6c40210
 -------------------

@@ -172,6 +172,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc and lvs pass
      - 10,034.9
      - not counted
+   * - ``release-3d6b8cb``
+     - 12
+     - ``make signoff`` from a clean checkout of commit 3d6b8cb on 14 threads (RTL repair, phase groups by flop count); sign-off on commit e499fa4
+     - +2.5
+     - 0
+     - +3.0 (FF); +12.3 (SS)
+     - 0
+     - 0 (router); sign-off routing, drc and lvs pass; sign-off ir fails (2.47%)
+     - 10,169.0
+     - not read
 
 Records
 -------
@@ -204,6 +214,8 @@ Records
   (``runs/eco_estimates.rst``).
 * ``release-f2e2bdb``: ``make signoff`` from a clean checkout of commit
   f2e2bdb, release 1.0, and its release verdict (``runs/release.rst``).
+* ``release-3d6b8cb``: the RTL repair and the phase groups by flop count
+  (``runs/rtl_repair.rst``, ``runs/release.rst``).
 * ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
   late port registers, from a clean checkout, and the threshold swaps of
   the hold stage that bring them within the specification's 30 ps
