@@ -110,11 +110,12 @@ export ETU_ECO_HOLD_MARGIN = 5
 # value and the floor (flow/eco_hold.tcl).
 export ETU_ECO_SWAP_MARGIN = 3
 export ETU_ECO_SWAP_SETUP_FLOOR = 2
-# The same stage swaps shift-tree buffers until the five shift trees are
-# within this spread in ps at SS on the extraction, against the
-# specification's 20 ps; the margin is for the fast corner, which the stage
-# does not read.
-export ETU_ECO_SHIFT_TARGET = 15
+# The same stage swaps buffers on the functional inputs of the clock muxes,
+# then on their shift inputs, until the five trees of each mode are within
+# these spreads in ps at SS and at FF on the extraction, against the
+# specification's 20 ps (flow/eco_clocks.tcl).
+export ETU_ECO_FUNC_TARGET = 14
+export ETU_ECO_SHIFT_TARGET = 14
 # The stage then brings clk_core's port registers within this many ps of
 # their mean at both corners by RVT swaps of tree buffers above early ones
 # (flow/eco_clocks.tcl), against the specification's 30 ps.

@@ -100,7 +100,14 @@ source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
-puts "eco: [etu_branch_split 100.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
+# The branch splits read far loads above 75 ps of slew at SS. At 100 ps,
+# in run release-3d6b8cb, clkbuf_3_6_0_clk_group1_regs (BUFx16f after the
+# resize) kept nine loads over 38.4 fF of wire, and the wire and buffer to
+# its far leaf clkbuf_leaf_5_clk_group1_regs took 72.0 ps, where a near
+# leaf takes about 25: its registers, gen_link[6]'s ingress token register
+# among them, were the latest port registers, 42.6 ps after the mean.
+puts "eco: [etu_branch_split 75.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
+puts "eco: [etu_branch_registers 55.0] registers on branch nets moved to a leaf buffer"
 
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
@@ -333,6 +340,17 @@ foreach inst [$block getInsts] {
   }
 }
 eco_step detailed_placement
+# strong clock buffers off shared rails (flow/eco_clocks.tcl); the
+# legaliser can put a moved buffer beside another, so this repeats
+for {set round 0} {$round < 4} {incr round} {
+  set apart [etu_strong_apart 1.0 4]
+  puts "eco: round $round: $apart strong clock buffers moved off a shared rail"
+  if {$apart == 0} break
+  eco_step detailed_placement
+}
+if {$apart > 0} {
+  error "eco: strong clock buffers still share a rail after $round rounds"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

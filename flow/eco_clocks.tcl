@@ -266,9 +266,18 @@ proc etu_spread {means} {
 # tree can lose buffers from the chain on its functional input that the
 # clock-tree step sized. Shift timing is not changed, because the scan clocks
 # pass only the shift inputs. The step is the delay of one chain buffer as
-# timed here. Of all targets, the one with the least spread plus 5 ps for
-# each buffer added or removed is taken, so that an edit must buy at least
-# 5 ps, since each one moves hold timing that the repair must then mend.
+# timed here.
+#
+# The reading here is not that of the routed layout: in run release-3d6b8cb
+# it put the five trees 18.8 ps apart and the clock-balance check read
+# 31.8 ps after the ECO's route, core0 11.3 ps earlier than read here. The
+# trees are therefore only brought near one another here, and the last
+# trim is made after the route by threshold swaps (etu_func_swap), which
+# can only delay a tree and need a buffer that serves one tree alone. So
+# each core tree first takes one BUFx2 on its functional input (clk_cfg
+# has its chain), and the trees are then raised by whole steps towards the
+# latest core tree without passing it; clk_cfg gains or loses whole steps
+# to come nearest to it.
 
 set ::etu_func_trees {
   core0 u_clock_mux_core0.u_cell clk_core
@@ -343,7 +352,12 @@ proc etu_buffer_remove {inst} {
 }
 
 proc etu_func_balance {} {
-  set means [etu_func_report before]
+  set trims 0
+  foreach name {core0 core1 core2 core3} {
+    etu_delay_buffers [etu_clock_input u_clock_mux_${name}.u_cell clk_core] 1 clkdelay_${name}_ftrim BUFx2_ASAP7_75t_L
+    incr trims
+  }
+  set means [etu_func_report "with the trims"]
   set chain [etu_cfg_chain]
   if {[llength $chain] == 0} {
     error "eco_clocks: no buffer chain on the functional clk_cfg input"
@@ -352,33 +366,25 @@ proc etu_func_balance {} {
   if {$step <= 0} {
     error "eco_clocks: chain buffer delay $step ps"
   }
-  set values [dict values $means]
-  set best ""
-  for {set target [expr {int(floor([tcl::mathfunc::min {*}$values]))}]} \
-      {$target <= [tcl::mathfunc::max {*}$values]} {incr target} {
-    set counts {}
-    set predicted {}
-    set edits 0
-    dict for {name mean} $means {
+  set target [tcl::mathfunc::max {*}[lmap name {core0 core1 core2 core3} {dict get $means $name}]]
+  set counts {}
+  set predicted {}
+  dict for {name mean} $means {
+    if {$name ne "cfg"} {
+      set count [expr {int(floor(($target - $mean) / $step))}]
+    } else {
       set count [expr {round(($target - $mean) / $step)}]
-      if {$name ne "cfg"} {
-        set count [expr {max(0, $count)}]
-      } elseif {-$count > [llength $chain]} {
+      if {-$count > [llength $chain]} {
         set count [expr {-[llength $chain]}]
       }
-      dict set counts $name $count
-      lappend predicted [expr {$mean + $count * $step}]
-      incr edits [expr {abs($count)}]
     }
-    set spread [expr {[tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted]}]
-    set cost [expr {$spread + 5.0 * $edits}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $spread $counts]
-    }
+    dict set counts $name $count
+    lappend predicted [expr {$mean + $count * $step}]
   }
-  lassign $best cost spread counts
-  puts [format "eco_clocks: func step %.1f ps, predicted spread %.1f ps, edits %s" $step $spread $counts]
-  set edits 0
+  set spread [expr {[tcl::mathfunc::max {*}$predicted] - [tcl::mathfunc::min {*}$predicted]}]
+  puts [format "eco_clocks: func step %.1f ps, target %.1f ps, predicted spread %.1f ps, edits %s" \
+    $step $target $spread $counts]
+  set edits $trims
   dict for {name count} $counts {
     if {$count > 0} {
       etu_delay_buffers [etu_clock_input u_clock_mux_${name}.u_cell [dict get {core0 clk_core core1 clk_core core2 clk_core core3 clk_core cfg clk_cfg} $name]] \
@@ -391,9 +397,7 @@ proc etu_func_balance {} {
     }
     incr edits [expr {abs($count)}]
   }
-  if {$edits > 0} {
-    etu_func_report after
-  }
+  etu_func_report after
   return $edits
 }
 
@@ -743,6 +747,185 @@ proc etu_branch_split {limit_ps late_ps clock patterns} {
   return $copies
 }
 
+# Registers on branch nets
+#
+# The tree builder can hang a register on a branch net, among the leaf
+# buffers that the net drives. In run release-3d6b8cb u_schedule.u_bank1's
+# fail_reg sat at x 190 um on the net of clkbuf_3_1_0_clk_group0_regs,
+# whose driver and four of its leaf buffers lie at x 35 to 56 um: its clock
+# pin saw 131.2 ps of slew at TT against sign-off's 60 ps, and the net
+# holds no leaf to split, so neither split above takes it. A register on a
+# branch net whose clock pin sees more than the given slew at SS moves to
+# the output of the nearest leaf buffer on the same net, a plain buffer
+# whose output clocks registers, so that it keeps its clock and sits one
+# buffer deeper, as the registers around it do. Returns the number of
+# registers moved.
+
+proc etu_branch_registers {limit_ps} {
+  set moved 0
+  foreach {inst net parent} [etu_tree_buffers] {
+    lassign [etu_net_loads $net $limit_ps] registers loads far
+    if {$registers == 0 || $registers == $loads || [llength $far] == 0} continue
+    # the net's plain buffers whose outputs clock registers
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} continue
+      set output [[$load findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      foreach sink [$output getITerms] {
+        if {[$sink getIoType] eq "INPUT" && [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] is_register_clock]} {
+          lappend leaves $load
+          break
+        }
+      }
+    }
+    if {[llength $leaves] == 0} {
+      puts "eco_clocks: [$inst getName] drives registers over [format %.1f $limit_ps] ps and no leaf buffer; left as it is"
+      continue
+    }
+    foreach item $far {
+      lassign $item iterm slew
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![get_property $pin is_register_clock]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      set distance 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set d [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $d < $distance} {
+          set nearest $leaf
+          set distance $d
+        }
+      }
+      set target [[$nearest findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      puts [format "eco_clocks: %s/%s at %.1f ps moves from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $slew [$net getName] [$target getName] \
+        [expr {double($distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Strong clock buffers apart
+#
+# In run release-3d6b8cb sign-off's static drop on VDD was 2.47% against
+# 2.4%, worst at clkbuf_3_7_0_clk_group1_regs and clkbuf_3_6_0_clk_group1_regs,
+# two BUFx16f in adjacent rows at x 151.4 um, in the channel between the
+# frame buffers of links 6 and 7. Adjacent rows share a supply rail, so the
+# two drew their current through one stretch of the M1 and M2 rails to the
+# nearest M5 strap: 17.3 mV there, against 15.3 mV within 10 um of it and
+# 12 to 13 mV elsewhere in that band of the core. Among the ungated clock
+# buffers of BUFx12f and BUFx16f, any two that share a rail (the same row or adjacent
+# rows, with less than the given gap between them in x) are taken apart:
+# the one with fewer loads moves the given number of rows away from the
+# other, towards the centre of its loads where it can. The legaliser then
+# places it. Returns the number of buffers moved.
+
+# 1 if a clock gate lies between a buffer and the clock mux or port above it
+proc etu_is_gated {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set level 0} {$level < 40 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr level} {
+    set upstream "NULL"
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} continue
+      set master [[[$other getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        return 1
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set upstream [[[$other getInst] findITerm A] getNet]
+      }
+    }
+    set net $upstream
+  }
+  return 0
+}
+
+# Only buffers that no clock gate stops draw current every cycle: in the
+# sign-off power of run release-3d6b8cb the ungated BUFx12f and BUFx16f took
+# 11 to 27 uW each, and those behind the gates of the local output's queues
+# under 0.01 uW.
+proc etu_strong_clock_buffers {} {
+  set strong {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUFx(12f|16f)_} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[etu_is_gated $inst]} continue
+    lappend strong $inst
+  }
+  return $strong
+}
+
+proc etu_strong_pairs {gap_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [etu_strong_clock_buffers] {
+    lappend boxes [list $inst [$inst getBBox]]
+  }
+  set pairs {}
+  foreach a $boxes {
+    foreach b $boxes {
+      lassign $a inst_a box_a
+      lassign $b inst_b box_b
+      if {[$inst_a getName] >= [$inst_b getName]} continue
+      if {abs([$box_a yMin] - [$box_b yMin]) > $row_height} continue
+      if {[$box_a xMin] - $gap >= [$box_b xMax] || [$box_b xMin] - $gap >= [$box_a xMax]} continue
+      lappend pairs [list $inst_a $inst_b]
+    }
+  }
+  return $pairs
+}
+
+proc etu_inst_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+proc etu_strong_apart {gap_um rows} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach pair [etu_strong_pairs $gap_um] {
+    lassign $pair a b
+    if {[$a getName] in $moved || [$b getName] in $moved} continue
+    if {[etu_inst_loads $a] < [etu_inst_loads $b]} {
+      lassign [list $b $a] a b
+    }
+    # b moves; up or down towards the centre of its loads
+    lassign [$b getLocation] x y
+    set total 0
+    set count 0
+    foreach iterm [[[$b findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $b} continue
+      incr total [lindex [[$iterm getInst] getLocation] 1]
+      incr count
+    }
+    set direction [expr {$count > 0 && $total / $count < $y ? -1 : 1}]
+    set new_y [expr {$y + $direction * $rows * $row_height}]
+    if {$new_y < [$core yMin] || $new_y + [[$b getMaster] getHeight] > [$core yMax]} {
+      set new_y [expr {$y - $direction * $rows * $row_height}]
+    }
+    $b setLocation $x $new_y
+    $b setPlacementStatus PLACED
+    puts [format "eco_clocks: %s shares a rail with %s, moves from y %.3f to %.3f um" [$b getName] [$a getName] \
+      [expr {double($y) / $dbu}] [expr {double($new_y) / $dbu}]]
+    lappend moved [$b getName]
+  }
+  return [llength $moved]
+}
+
 # Port registers after the route, by threshold swaps
 #
 # On the layout of run release-6c40210 the branch split above brought
@@ -862,30 +1045,38 @@ proc etu_port_swap {target_ps clock patterns setup_floor hold_margin} {
   return $swaps
 }
 
-# Shift trees after the route, by threshold swaps
+# Clock trees after the route, by threshold swaps
 #
-# The balance above reads the trees on placement estimates. In run
-# eco-f5a88a9 it read the five trees 3.0 ps apart, and the clock-balance
-# check read them 24.4 ps apart at SS on the routed layout (core2 469.1 ps,
-# cfg 493.5 ps), against the specification's 20 ps. After the route the
-# trees are read on the extraction, and each buffer that serves only one
-# tree's shift input can take its RVT twin, which has the pins and outline
-# of the LVT cell, so that no wire changes; the scan clocks pass only the
-# shift inputs, so functional timing is not changed. On the layout of run
-# eco-f5a88a9 one swap delayed its tree by 7.0 to 25.9 ps, more where the
-# buffer drives a longer wire, so a greedy choice overshot. Each swap is
-# therefore tried alone and its delay read, and of all subsets of swaps,
-# one for each tree, the one with the fewest swaps and then the least added
-# delay that brings the spread within the target is taken, or failing that
-# the one with the least spread, counting the delays as adding up. Each
-# swap also delays its tree's scan-input paths in shift, so fewer is
-# better. The chosen swaps are then
-# read together, and the stage stops if they leave the spread no narrower.
+# The balances above read the trees on placement estimates and on the base
+# route's extraction, and the ECO's route lays every wire again. In run
+# eco-f5a88a9 the shift balance read the five trees 3.0 ps apart, and the
+# clock-balance check read them 24.4 ps apart at SS on the routed layout
+# (core2 469.1 ps, cfg 493.5 ps); in run release-3d6b8cb the functional
+# balance read 18.8 ps before the route and the check 31.8 ps after it
+# (core0 480.0 ps, core3 511.8 ps). After the route the trees are read on
+# the extraction, and each buffer that serves only one tree's input can take
+# its RVT twin, which has the pins and outline of the LVT cell, so that no
+# wire changes. On the shift inputs this leaves functional timing as it is,
+# since the scan clocks pass only the shift inputs; on the functional inputs
+# it leaves shift timing as it is.
+#
+# On the layout of run eco-f5a88a9 one swap delayed its tree by 7.0 to
+# 25.9 ps, more where the buffer drives a longer wire, so a greedy choice
+# overshot. Each swap is therefore tried alone and its delay read at both
+# corners, and of all subsets of swaps, one for each tree, the one with the
+# fewest swaps and then the least added delay that brings the spread within
+# the target at both corners is taken, or failing that the one with the
+# least spread, counting the delays as adding up. Both corners count
+# because an RVT cell slows down more at SS than at FF: in run
+# release-3d6b8cb, whose stage read SS only, the shift trees came 15.4 ps
+# apart at SS and 27.1 ps apart at FF. The chosen swaps are then read
+# together, and undone if they leave the spread no narrower.
 
-# the buffers on a mux's shift input that drive nothing else, mux first
-proc etu_shift_chain {mux} {
+# the buffers ahead of a pin that drive nothing else, nearest first, up to
+# the first net with a port or with other loads
+proc etu_input_chain {pin} {
   set cells {}
-  set net [[etu_shift_pin $mux] getNet]
+  set net [$pin getNet]
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     set driver ""
@@ -896,27 +1087,79 @@ proc etu_shift_chain {mux} {
         incr loads
       }
     }
-    if {$loads != 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
     lappend cells $driver
     set net [[$driver findITerm A] getNet]
   }
   return $cells
 }
 
-proc etu_shift_swap {target_ps} {
-  foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
-    create_clock -name shift_$port -period 5000 [get_ports $port]
-    set_propagated_clock [get_clocks shift_$port]
+# the buffers on a mux's shift input that drive nothing else, mux first
+proc etu_shift_chain {mux} {
+  return [etu_input_chain [etu_shift_pin $mux]]
+}
+
+# the buffers on a mux's functional input that drive nothing else, mux first
+proc etu_func_chain {mux clock} {
+  return [etu_input_chain [etu_clock_input $mux $clock]]
+}
+
+# mean rising arrival of a tree's registers at one corner, ps
+proc etu_tree_mean {mux clock corner} {
+  set total 0.0
+  set count 0
+  foreach pin [etu_shift_sinks $mux] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $corner]} continue
+    set total [expr {$total + [dict get $times $clock $corner] * 1e12}]
+    incr count
   }
+  if {$count == 0} {
+    error "eco_clocks: $clock reaches no register below $mux at $corner"
+  }
+  return [expr {$total / $count}]
+}
+
+# {spread at SS, spread at FF} of a dict of {slow fast} means
+proc etu_pair_spreads {means} {
+  set spreads {}
+  foreach index {0 1} {
+    set values [lmap pair [dict values $means] {lindex $pair $index}]
+    lappend spreads [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  }
+  return $spreads
+}
+
+proc etu_pair_worst {means} {
+  return [tcl::mathfunc::max {*}[etu_pair_spreads $means]]
+}
+
+# trees: flat list of name mux clock; the clock's name in STA is the prefix
+# followed by the clock
+proc etu_corner_means {trees prefix label} {
   sta::worst_slack_cmd max
-  set means [etu_shift_report "routed"]
-  set swaps 0
-  if {[etu_spread $means] > $target_ps} {
-    # the delay that each swap alone adds to its tree
+  set means {}
+  foreach {name mux clock} $trees {
+    set pair [list [etu_tree_mean $mux $prefix$clock slow] [etu_tree_mean $mux $prefix$clock fast]]
+    dict set means $name $pair
+    puts [format "eco_clocks: %s: %-5s from %s %.1f ps at SS, %.1f ps at FF" $label $name $clock {*}$pair]
+  }
+  puts [format "eco_clocks: %s: spread %.1f ps at SS, %.1f ps at FF" $label {*}[etu_pair_spreads $means]]
+  return $means
+}
+
+# Tries RVT swaps on the chains that chain_command gives for each tree (the
+# command is called with the mux and the clock) and keeps the best subset.
+# Returns the swapped cells as {cell lvt_master}.
+proc etu_swap_balance {trees prefix chain_command target_ps label} {
+  set means [etu_corner_means $trees $prefix "$label routed"]
+  set swapped {}
+  set before [etu_pair_worst $means]
+  if {$before > $target_ps} {
     set options {}
-    foreach {name mux clock} $::etu_shift_trees {
+    foreach {name mux clock} $trees {
       set trials {}
-      foreach inst [etu_shift_chain $mux] {
+      foreach inst [lrange [{*}$chain_command $mux $clock] 0 2] {
         set cell [$inst getName]
         if {![regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
         set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
@@ -926,67 +1169,104 @@ proc etu_shift_swap {target_ps} {
         }
         replace_cell [get_cells $cell] [lindex $twin 0]
         sta::worst_slack_cmd max
-        set delta [expr {[etu_shift_mean $mux shift_$clock] - [dict get $means $name]}]
+        set delta {}
+        foreach corner {slow fast} index {0 1} {
+          lappend delta [expr {[etu_tree_mean $mux $prefix$clock $corner] - [lindex [dict get $means $name] $index]}]
+        }
         replace_cell [get_cells $cell] [lindex $own 0]
-        puts [format "eco_clocks: %s: %s to RVT adds %.1f ps" $name $cell $delta]
-        lappend trials [list $cell [lindex $twin 0] $delta]
+        puts [format "eco_clocks: %s %s: %s to RVT adds %.1f ps at SS, %.1f ps at FF" $label $name $cell {*}$delta]
+        lappend trials [list $cell [lindex $twin 0] $delta [lindex $own 0]]
       }
-      # every subset of the tree's swaps, with the sum of their delays
-      set subsets {{0.0 {}}}
+      # every subset of the tree's swaps, with the sums of their delays
+      set subsets {{{0.0 0.0} {}}}
       foreach trial $trials {
         set grown {}
         foreach subset $subsets {
-          lappend grown $subset [list [expr {[lindex $subset 0] + [lindex $trial 2]}] \
+          lassign [lindex $subset 0] slow fast
+          lassign [lindex $trial 2] add_slow add_fast
+          lappend grown $subset [list [list [expr {$slow + $add_slow}] [expr {$fast + $add_fast}]] \
             [concat [lindex $subset 1] [list $trial]]]
         }
         set subsets $grown
       }
       dict set options $name $subsets
     }
-    # the choice within the target with the fewest swaps
-    set best [etu_shift_choose $means $options [dict keys $means] {} "" $target_ps]
+    set best [etu_swap_choose $means $options [dict keys $means] {} "" $target_ps]
     lassign $best score predicted count choice
-    puts [format "eco_clocks: predicted spread %.1f ps with %d swaps" $predicted $count]
-    if {$predicted < [etu_spread $means]} {
+    puts [format "eco_clocks: %s: predicted spread %.1f ps with %d swaps" $label $predicted $count]
+    if {$predicted < $before} {
       dict for {name subset} $choice {
         foreach trial [lindex $subset 1] {
-          lassign $trial cell twin delta
+          lassign $trial cell twin delta own
           replace_cell [get_cells $cell] $twin
-          puts [format "eco_clocks: %s to RVT for %s" $cell $name]
-          incr swaps
+          puts [format "eco_clocks: %s: %s to RVT for %s" $label $cell $name]
+          lappend swapped [list $cell $own]
         }
       }
-      sta::worst_slack_cmd max
-      set after [etu_shift_report "swapped"]
-      if {[etu_spread $after] >= [etu_spread $means]} {
-        error [format "eco_clocks: the swaps left the shift trees %.1f ps apart, from %.1f ps" \
-          [etu_spread $after] [etu_spread $means]]
+      set after [etu_corner_means $trees $prefix "$label swapped"]
+      if {[etu_pair_worst $after] >= $before} {
+        puts [format "eco_clocks: %s: the swaps left the trees %.1f ps apart, from %.1f ps; undone" \
+          $label [etu_pair_worst $after] $before]
+        etu_swap_undo $swapped
+        set swapped {}
+      } else {
+        set means $after
       }
-      set means $after
     }
   }
-  puts [format "eco_clocks: after the swaps: spread %.1f ps on the extraction" [etu_spread $means]]
+  puts [format "eco_clocks: %s: after the swaps: spread %.1f ps at SS, %.1f ps at FF on the extraction" \
+    $label {*}[etu_pair_spreads $means]]
+  return $swapped
+}
+
+proc etu_swap_undo {swapped} {
+  foreach item $swapped {
+    lassign $item cell own
+    replace_cell [get_cells $cell] $own
+    puts "eco_clocks: $cell back to LVT"
+  }
+  sta::worst_slack_cmd max
+}
+
+proc etu_shift_swap {target_ps} {
+  foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
+    create_clock -name shift_$port -period 5000 [get_ports $port]
+    set_propagated_clock [get_clocks shift_$port]
+  }
+  set swapped [etu_swap_balance $::etu_shift_trees shift_ {etu_shift_chain_of} $target_ps shift]
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     delete_clock [get_clocks shift_$port]
   }
-  return $swaps
+  return [llength $swapped]
+}
+
+proc etu_shift_chain_of {mux clock} {
+  return [etu_shift_chain $mux]
+}
+
+# Returns the swapped cells, so that the caller can undo them.
+proc etu_func_swap {target_ps} {
+  return [etu_swap_balance $::etu_func_trees "" {etu_func_chain} $target_ps func]
 }
 
 # search over one subset of swaps for each tree: {score spread count choice}.
-# A choice within the target scores by its count of swaps, then by the
-# delay that it adds; one outside scores by its spread, after every choice
-# within.
-proc etu_shift_choose {means options names chosen best target} {
+# A choice within the target at both corners scores by its count of swaps,
+# then by the delay that it adds at SS; one outside scores by its worse
+# spread, after every choice within.
+proc etu_swap_choose {means options names chosen best target} {
   if {[llength $names] == 0} {
     set values {}
     set count 0
     set added 0.0
+    set final {}
     dict for {name subset} $chosen {
-      lappend values [expr {[dict get $means $name] + [lindex $subset 0]}]
+      lassign [dict get $means $name] slow fast
+      lassign [lindex $subset 0] add_slow add_fast
+      dict set final $name [list [expr {$slow + $add_slow}] [expr {$fast + $add_fast}]]
       incr count [llength [lindex $subset 1]]
-      set added [expr {$added + [lindex $subset 0]}]
+      set added [expr {$added + $add_slow}]
     }
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set spread [etu_pair_worst $final]
     if {$spread <= $target} {
       set score [list 0 $count $added]
     } else {
@@ -999,7 +1279,7 @@ proc etu_shift_choose {means options names chosen best target} {
   }
   set name [lindex $names 0]
   foreach subset [dict get $options $name] {
-    set best [etu_shift_choose $means $options [lrange $names 1 end] \
+    set best [etu_swap_choose $means $options [lrange $names 1 end] \
       [dict merge $chosen [dict create $name $subset]] $best $target]
   }
   return $best

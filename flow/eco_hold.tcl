@@ -50,6 +50,25 @@ proc eco_hold_note { log line } {
 }
 eco_hold_note $log [format "margin %.1f ps at %s, setup floor %.1f ps at %s" $margin $fast $floor $slow]
 
+# functional trees (flow/eco_clocks.tcl)
+# Delaying a tree moves setup and hold between trees and at the ports, whose
+# budgets count from the clock's mean arrival and are read again. The swaps
+# stay only if setup at SS stays at or above the floor; hold is mended by
+# the register swaps below.
+source $::env(ETU_ROOT)/flow/eco_clocks.tcl
+set func_swapped [etu_func_swap $::env(ETU_ECO_FUNC_TARGET)]
+if { [llength $func_swapped] } {
+  eco_port_budgets
+  set func_setup [eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"]
+  if { $func_setup < $floor } {
+    eco_hold_note $log [format "functional tree swaps read setup %.1f ps under the floor %.1f ps; undone" $func_setup $floor]
+    etu_swap_undo $func_swapped
+    set func_swapped {}
+    eco_port_budgets
+  }
+}
+eco_hold_note $log "[llength $func_swapped] functional-tree buffers swapped to RVT"
+
 set swaps 0
 set tried [dict create]
 for { set round 1 } { $round <= 5 } { incr round } {
@@ -106,7 +125,6 @@ for { set round 1 } { $round <= 5 } { incr round } {
 eco_hold_note $log "$swaps registers swapped to RVT"
 
 # shift trees (flow/eco_clocks.tcl)
-source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 eco_hold_note $log "[etu_shift_swap $::env(ETU_ECO_SHIFT_TARGET)] shift-tree buffers swapped to RVT"
 eco_hold_note $log "[etu_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $floor $margin] port-register tree buffers swapped to RVT"
 close $log
