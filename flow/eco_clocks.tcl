@@ -891,19 +891,99 @@ proc etu_inst_loads {inst} {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# Free sites for a cell of the given width in the rows at the given heights;
+# returns {x y orient} of the one nearest to (x, y) within 20 um of x, or {}
+# if none. The rows of one height are cut by the macros, so each height can
+# hold several. A site that would share a rail with one of the boxes to
+# avoid ({xmin xmax ymin}, closer than gap in x) is not taken.
+proc etu_free_site {width x y heights avoid gap} {
+  set block [ord::get_db_block]
+  set rows [$block getRows]
+  set site_width [[[lindex $rows 0] getSite] getWidth]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    lappend boxes [list [$ibox xMin] [$ibox xMax] [$ibox yMin] [$ibox yMax]]
+  }
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set chosen {}
+  foreach height $heights {
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box yMin] != $height} continue
+      if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach} continue
+      set taken {}
+      foreach ibox $boxes {
+        lassign $ibox xmin xmax ymin ymax
+        if {$ymax <= [$box yMin] || $ymin >= [$box yMax]} continue
+        if {$xmax <= [$box xMin] || $xmin >= [$box xMax]} continue
+        lappend taken [list $xmin $xmax]
+      }
+      set taken [lsort -integer -index 0 $taken]
+      set free {}
+      set cursor [$box xMin]
+      foreach interval $taken {
+        lassign $interval low high
+        if {$low > $cursor} {
+          lappend free [list $cursor $low]
+        }
+        set cursor [expr {max($cursor, $high)}]
+      }
+      if {$cursor < [$box xMax]} {
+        lappend free [list $cursor [$box xMax]]
+      }
+      set origin [$box xMin]
+      foreach interval $free {
+        lassign $interval low high
+        set high [expr {$high - $width}]
+        if {$high < $low} continue
+        set want [expr {min(max($x, $low), $high)}]
+        # on the site grid of the row
+        set want [expr {$origin + (($want - $origin + $site_width - 1) / $site_width) * $site_width}]
+        if {$want > $high} {
+          set want [expr {$origin + (($high - $origin) / $site_width) * $site_width}]
+        }
+        if {$want < $low} continue
+        set clash 0
+        foreach other $avoid {
+          lassign $other other_low other_high other_y
+          if {abs($other_y - [$box yMin]) <= [$box dy] && $want - $gap < $other_high && $other_low - $gap < $want + $width} {
+            set clash 1
+          }
+        }
+        if {$clash} continue
+        if {$best eq "" || abs($want - $x) < abs([lindex $best 0] - $x)} {
+          set best [list $want [$box yMin] [$row getOrient]]
+        }
+      }
+    }
+    if {$best eq "" || abs([lindex $best 0] - $x) > $reach} continue
+    set cost [expr {abs([lindex $best 0] - $x) + abs($height - $y)}]
+    if {$chosen eq "" || $cost < [lindex $chosen 0]} {
+      set chosen [list $cost {*}$best]
+    }
+  }
+  return [lrange $chosen 1 end]
+}
+
+# Moves the buffer of each pair with fewer loads to the nearest free sites
+# from the given number of rows away to eight rows further, and
+# fixes it there (FIRM) so that the legaliser leaves it; the caller frees
+# the returned cells after legalising. Moved back by the legaliser into its
+# own hole, as a first trial showed, a cell would share the rail again.
 proc etu_strong_apart {gap_um rows} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set core [$block getCoreArea]
   set moved {}
   foreach pair [etu_strong_pairs $gap_um] {
     lassign $pair a b
-    if {[$a getName] in $moved || [$b getName] in $moved} continue
+    if {$a in $moved || $b in $moved} continue
     if {[etu_inst_loads $a] < [etu_inst_loads $b]} {
       lassign [list $b $a] a b
     }
-    # b moves; up or down towards the centre of its loads
+    # b moves; up or down towards the centre of its loads first
     lassign [$b getLocation] x y
     set total 0
     set count 0
@@ -913,17 +993,32 @@ proc etu_strong_apart {gap_um rows} {
       incr count
     }
     set direction [expr {$count > 0 && $total / $count < $y ? -1 : 1}]
-    set new_y [expr {$y + $direction * $rows * $row_height}]
-    if {$new_y < [$core yMin] || $new_y + [[$b getMaster] getHeight] > [$core yMax]} {
-      set new_y [expr {$y - $direction * $rows * $row_height}]
+    set order {}
+    for {set distance $rows} {$distance < $rows + 8} {incr distance} {
+      lappend order [expr {$y + $direction * $distance * $row_height}] [expr {$y - $direction * $distance * $row_height}]
     }
-    $b setLocation $x $new_y
+    set avoid {}
+    foreach other [etu_strong_clock_buffers] {
+      if {$other eq $b} continue
+      set other_box [$other getBBox]
+      lappend avoid [list [$other_box xMin] [$other_box xMax] [$other_box yMin]]
+    }
+    set site [etu_free_site [[$b getMaster] getWidth] $x $y $order $avoid [expr {round($gap_um * $dbu)}]]
+    if {$site eq ""} {
+      puts "eco_clocks: [$b getName] shares a rail with [$a getName] and finds no free site; left as it is"
+      continue
+    }
+    lassign $site new_x new_y orient
     $b setPlacementStatus PLACED
-    puts [format "eco_clocks: %s shares a rail with %s, moves from y %.3f to %.3f um" [$b getName] [$a getName] \
-      [expr {double($y) / $dbu}] [expr {double($new_y) / $dbu}]]
-    lappend moved [$b getName]
+    $b setOrient $orient
+    $b setLocation $new_x $new_y
+    $b setPlacementStatus FIRM
+    puts [format "eco_clocks: %s shares a rail with %s, moves from (%.3f, %.3f) to (%.3f, %.3f) um" \
+      [$b getName] [$a getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+    lappend moved $b
   }
-  return [llength $moved]
+  return $moved
 }
 
 # Port registers after the route, by threshold swaps
