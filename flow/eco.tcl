@@ -98,6 +98,8 @@ foreach net [eco_signal_nets $block] {
 # A resized buffer keeps its nets, so the extraction still holds for them.
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 sta::worst_slack_cmd max
+set centred [etu_branch_centre 20.0 20.0 clk_core {link* local_* cfg_*}]
+puts "eco: [llength $centred] branch buffers moved to the centre of their loads"
 puts "eco: [etu_clock_slew_repair 65.0] clock buffers resized for slew"
 puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
 # The branch splits read far loads above 75 ps of slew at SS. At 100 ps,
@@ -237,6 +239,29 @@ set edited_nets 0
 foreach net [eco_signal_nets $block] {
   set name [$net getName]
   if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_pins $net] } {
+    eco_estimate_net $net
+    incr edited_nets
+  }
+}
+# A moved cell keeps its nets' pins, so its nets are estimated too.
+set moved_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $inst_before $name] } {
+    continue
+  }
+  if { [lrange [dict get $inst_before $name] 1 2] eq [lrange [eco_inst_state $inst] 1 2] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set moved_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $moved_nets {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq [eco_net_pins $net] } {
     eco_estimate_net $net
     incr edited_nets
   }

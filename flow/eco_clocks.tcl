@@ -276,8 +276,9 @@ proc etu_spread {means} {
 # can only delay a tree and need a buffer that serves one tree alone. So
 # each core tree first takes one BUFx2 on its functional input (clk_cfg
 # has its chain), and the trees are then raised by whole steps towards the
-# latest core tree without passing it; clk_cfg gains or loses whole steps
-# to come nearest to it.
+# latest core tree, passing it by at most 0.4 of a step; clk_cfg gains or
+# loses whole steps to come nearest to it. In the first run built so, a
+# floor left core0 19.1 ps before core3 with its trim as the only knob.
 
 set ::etu_func_trees {
   core0 u_clock_mux_core0.u_cell clk_core
@@ -371,7 +372,7 @@ proc etu_func_balance {} {
   set predicted {}
   dict for {name mean} $means {
     if {$name ne "cfg"} {
-      set count [expr {int(floor(($target - $mean) / $step))}]
+      set count [expr {int(floor(($target - $mean) / $step + 0.4))}]
     } else {
       set count [expr {round(($target - $mean) / $step)}]
       if {-$count > [llength $chain]} {
@@ -698,15 +699,7 @@ proc etu_leaf_split {limit_ps} {
 
 proc etu_branch_split {limit_ps late_ps clock patterns} {
   set block [ord::get_db_block]
-  lassign [etu_port_report "before the branch splits" $clock $patterns] mean arrivals
-  set late [dict create]
-  foreach entry $arrivals {
-    lassign $entry pin arrival
-    if {$arrival - $mean > $late_ps} {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict set late [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
-    }
-  }
+  set late [etu_late_ports "before the branch splits" $late_ps $clock $patterns]
   set copies 0
   foreach {inst net parent} [etu_tree_buffers] {
     set parent_driver "NULL"
@@ -745,6 +738,95 @@ proc etu_branch_split {limit_ps late_ps clock patterns} {
     incr copies
   }
   return $copies
+}
+
+# the port registers more than late_ps after the port registers' mean, as
+# a dict keyed by instance/pin
+proc etu_late_ports {label late_ps clock patterns} {
+  lassign [etu_port_report $label $clock $patterns] mean arrivals
+  set late [dict create]
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival - $mean > $late_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict set late [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+    }
+  }
+  return $late
+}
+
+# Branch buffers at the centre of their loads
+#
+# The tree builder left some branch buffers far from the loads that they
+# drive. In run release-3d6b8cb clkbuf_3_7_0_clk_group1_regs sat at
+# (151.6, 67.0) um in the channel between the frame buffers of links 6 and
+# 7, beside its parent, and drove twelve leaf buffers at x 167 to 206 um,
+# centred at (180.5, 69.0): the registers below them, gen_link[6] and [7]'s
+# egress registers among them, were the latest port registers, 44.6 ps
+# after the mean, and the buffer stood beside clkbuf_3_6_0_clk_group1_regs
+# at the worst point of sign-off's drop. A buffer that drives no register
+# and lies more than the given Manhattan distance from the centre of its
+# loads moves to that centre, so that its one input wire grows and its many
+# load wires shrink; the legaliser then places it. As with the branch splits
+# below, a move makes the registers below the buffer earlier, so it is made
+# only where a port register below its loads comes more than late_ps after
+# the port registers' mean: on the base route of run release-3d6b8cb 25
+# buffers lie over 20 um from the centre of their loads, some by 50 um, and
+# moving all of them would move every tree. Returns the names of the
+# buffers moved.
+
+proc etu_branch_centre {limit_um late_ps clock patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set late [etu_late_ports "before the centring" $late_ps $clock $patterns]
+  set moved {}
+  foreach {inst net parent} [etu_tree_buffers] {
+    set xs 0
+    set ys 0
+    set count 0
+    set registers 0
+    set late_registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB|ICG)} [[$load getMaster] getName]]} {
+        incr registers
+      }
+      lassign [$load getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+      set output [$load findITerm Y]
+      if {$output eq "NULL"} {
+        set output [$load findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        foreach sink [[$output getNet] getITerms] {
+          if {[dict exists $late [[$sink getInst] getName]/[[$sink getMTerm] getName]]} {
+            incr late_registers
+          }
+        }
+      }
+    }
+    if {$count < 2 || $registers > 0} continue
+    set cx [expr {$xs / $count}]
+    set cy [expr {$ys / $count}]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+    if {$distance <= $limit_um} continue
+    if {$late_registers == 0} {
+      puts [format "eco_clocks: %s drives %d loads centred %.1f um away, but no port register more than %.1f ps late below them; left as it is" \
+        [$inst getName] $count $distance $late_ps]
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $cx $cy
+    puts [format "eco_clocks: %s drives %d loads centred %.1f um away, %d late port registers below them, moves from (%.1f, %.1f) to (%.1f, %.1f) um" \
+      [$inst getName] $count $distance $late_registers [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    lappend moved [$inst getName]
+  }
+  return $moved
 }
 
 # Registers on branch nets
