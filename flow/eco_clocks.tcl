@@ -662,11 +662,36 @@ proc etu_split_copy {inst parent far x y} {
   return $name
 }
 
+# When every load of a net is over the limit, the far loads are those over
+# the mean slew of the loads, so that the copy still takes the farther part.
+# In the ECO run of commit 036dfe6, stopped before its route, the resize
+# above left all eight registers of clkbuf_4_13_0_clk_group2_regs (x 104 to
+# 171 um) and all twelve leaf buffers of clkbuf_3_7_0_clk_group1_regs over
+# the limits, so that neither split took them, and their registers were the
+# latest port registers, 44.4 ps after the mean.
+proc etu_far_part {far} {
+  if {[llength $far] < 2} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]}]
+  set part {}
+  foreach item $far {
+    if {[lindex $item 1] > $mean} {
+      lappend part $item
+    }
+  }
+  return $part
+}
+
 proc etu_leaf_split {limit_ps} {
   set copies 0
   foreach {inst net parent} [etu_tree_buffers] {
     lassign [etu_net_loads $net $limit_ps] registers loads far
-    if {$registers != $loads || [llength $far] == 0 || [llength $far] == $registers} continue
+    if {$registers != $loads || [llength $far] == 0} continue
+    if {[llength $far] == $registers} {
+      set far [etu_far_part $far]
+      if {[llength $far] == 0 || [llength $far] == $registers} continue
+    }
     etu_split_copy $inst $parent $far {*}[etu_far_centre $far]
     incr copies
   }
@@ -710,7 +735,11 @@ proc etu_branch_split {limit_ps late_ps clock patterns} {
     }
     if {$parent_driver eq "NULL"} continue
     lassign [etu_net_loads $net $limit_ps] registers loads far
-    if {$registers > 0 || [llength $far] == 0 || [llength $far] == $loads} continue
+    if {$registers > 0 || [llength $far] == 0} continue
+    if {[llength $far] == $loads} {
+      set far [etu_far_part $far]
+      if {[llength $far] == 0 || [llength $far] == $loads} continue
+    }
     set late_registers 0
     foreach item $far {
       set leaf_output [[[lindex $item 0] getInst] findITerm Y]
