@@ -14,11 +14,11 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
-Run ``release-3d6b8cb``, the layout of the head of main (runs/release.rst),
+Run ``eco-3ee8794``, the layout of the head of main (runs/eco_balance.rst),
 misses the project's clock-balance check, which rows citing the balance of
-the phase trees or of the port registers rest on: the functional trees
-spread over 31.8 ps at SS and the port registers over 42.6 ps. Those rows
-hold for release 1.0 only.
+the phase trees or of the port registers rest on: its functional trees are
+within 14.5 ps, but its shift trees spread over 22.2 ps at FF and its port
+registers over 40.5 ps. Those rows hold for release 1.0 only.
 
 .. list-table::
    :header-rows: 1

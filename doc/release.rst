@@ -131,14 +131,18 @@ an enable ``arm`` that meets the release of its own target is refused with
 ``enable_passed``, ``link_in_reset`` follows the reset of the link layers
 one cycle later at both ends, and the phase groups hold 3,428, 3,235,
 3,403 and 3,421 scan flops, each within 5% of a quarter (3,765, 4,900,
-2,184 and 2,637 in release 1.0). Its layout, run ``release-3d6b8cb``
-(runs/release.rst), misses the balance of the functional and shift trees
-(31.8 ps and 27.1 ps against 20 ps), of clk_core's port registers (42.6 ps
-against 30 ps) and sign-off's static IR drop on VDD (2.47% against 2.4%),
-which ``signoff/pending`` lists. No tag names it, so release 1.0 stays
-commit f2e2bdb. The earlier layouts of the head of main, runs
-``release-6c40210`` and ``eco-486c297`` (runs/eco_port.rst), were of the
-RTL before the repair.
+2,184 and 2,637 in release 1.0). Its first layout, run ``release-3d6b8cb``
+(runs/release.rst), failed sign-off's static drop on VDD (2.47% against
+2.4%) and clock-pin slew (131.2 ps at TT against 60 ps) and the project's
+clock balance. The ECO of the head of main, run on that layout's base route
+as run ``eco-3ee8794`` (runs/eco_balance.rst), mends the drop (2.20%) and
+the slew (44.7 ps) and brings the functional trees within 14.5 ps, but
+misses hold at FF by 7.3 ps at one moved register, the shift trees'
+balance at FF (22.2 ps against 20 ps) and the port registers' (40.5 ps
+against 30 ps), which ``signoff/pending`` lists. No tag names either
+layout, so release 1.0 stays commit f2e2bdb. The earlier layouts of the
+head of main, runs ``release-6c40210`` and ``eco-486c297``
+(runs/eco_port.rst), were of the RTL before the repair.
 
 Weaknesses
 ----------

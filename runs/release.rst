@@ -87,6 +87,15 @@ within 42.6 ps of their mean at SS against 30 ps (runs/rtl_repair.rst). So
 gatesim-selftest`` and ``make views-selftest`` were not run on this layout,
 and no tag names it.
 
+The sign-off command's report of this run (``build/signoff/etu/report.json``
+in its clone), read after the record above was written, gives the five
+groups that had not finished: constrained, exceptions, sdc and goals pass,
+and clocks fails on clock-pin slew, 131.2 ps at TT at
+``u_schedule.u_bank1.fail_reg`` against 60 ps, one pin of 13,502. The
+verdict line was SIGNOFF FAIL, with ir and clocks failing. Run
+``eco-3ee8794`` (runs/eco_balance.rst) is the ECO that mends both on this
+run's base route.
+
 Run release-6c40210
 -------------------
 

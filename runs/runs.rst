@@ -182,6 +182,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc and lvs pass; sign-off ir fails (2.47%)
      - 10,169.0
      - not read
+   * - ``eco-3ee8794``
+     - 12
+     - the ECO of commit 3ee8794 on the base route of ``release-3d6b8cb``, then ``make signoff`` on 14 threads
+     - +2.7
+     - 0
+     - -7.3 (FF); +1.0 (TT); +5.0 (SS)
+     - not printed (incremental; no congestion report written)
+     - 0 (router); sign-off routing, drc, lvs and ir pass
+     - 10,210.0
+     - 65,941
 
 Records
 -------
@@ -216,6 +226,10 @@ Records
   f2e2bdb, release 1.0, and its release verdict (``runs/release.rst``).
 * ``release-3d6b8cb``: the RTL repair and the phase groups by flop count
   (``runs/rtl_repair.rst``, ``runs/release.rst``).
+* ``eco-3ee8794``, with three ECO runs of earlier commits stopped before
+  the end of their route: the ECO changes for sign-off's drop and clock
+  slew and the project's clock balance on the base route of
+  ``release-3d6b8cb`` (``runs/eco_balance.rst``).
 * ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
   late port registers, from a clean checkout, and the threshold swaps of
   the hold stage that bring them within the specification's 30 ps

@@ -4,16 +4,16 @@ etu,bench_local_in_bits_per_cycle,256
 etu,bench_local_out_bits_per_cycle,256
 etu,bench_local_turnaround_cycles,15.5
 etu,bench_token_latency_cycles,8
-etu,cell_area_um2,10034.9
+etu,cell_area_um2,10210
 etu,core_area_um2,24248.1
 etu,die_area_um2,24996.2
 etu,excepted_endpoints,84
 etu,exceptions,17
-etu,hold_slack_ns,0.003008
+etu,hold_slack_ns,-0.00733
 etu,max_delays_ns,1
 etu,period_ns,1
-etu,power_mw,56.3251
-etu,setup_slack_ns,0.005382
-etu,synth_cells,52840
-etu,timed_endpoints,57766
-etu,wire_length_um,531203
+etu,power_mw,56.9236
+etu,setup_slack_ns,0.002697
+etu,synth_cells,52999
+etu,timed_endpoints,57770
+etu,wire_length_um,546889

@@ -1,0 +1,201 @@
+ECO runs for clock balance, clock slew and drop
+===============================================
+
+The layout of run ``release-3d6b8cb`` (runs/release.rst) missed four items:
+sign-off's static drop on VDD (2.47% against 2.4%), sign-off's clock-pin
+slew (131.2 ps at TT at ``u_schedule.u_bank1.fail_reg`` against 60 ps), and
+the project's clock-balance check (functional trees 31.8 ps apart at SS,
+shift trees 27.1 ps apart at FF, against 20 ps; clk_core's port registers
+up to 42.6 ps from their mean, against 30 ps). This record gives what was
+read on that layout, the ECO changes made for each item, the three ECO runs
+stopped before their route ended, and run ``eco-3ee8794``.
+
+What the layout showed
+----------------------
+
+These readings were made on the final database of run ``release-3d6b8cb``
+and on its sign-off command's own files, by scripts outside the flow:
+
+- Drop. The sign-off command's voltage file puts the worst VDD point at
+  (151.956, 67.23) um, 17.3 mV, in the channel between the frame buffers of
+  links 6 and 7, where the rest of the 10 um square reads 15.3 mV and the
+  same band of the core 12 to 13 mV. Two ungated BUFx16f clock buffers,
+  ``clkbuf_3_6_0_clk_group1_regs`` and ``clkbuf_3_7_0_clk_group1_regs``
+  (26.7 and 10.7 uW in the command's power list), stood in adjacent rows
+  at x 151.4 um and so drew their current through one stretch of rail. The
+  ECO's slew resize had made both BUFx16f. Seven such pairs of ungated
+  BUFx12f and BUFx16f share a rail in that layout; the buffers behind the
+  gates of the local output's queues take under 0.01 uW and were not
+  counted.
+- Clock slew. ``u_schedule.u_bank1.fail_reg`` hangs on the branch net of
+  ``clkbuf_3_1_0_clk_group0_regs`` at x 190 um, where the driver and four of
+  its leaf buffers lie at x 35 to 56 um. The leaf split takes only nets
+  whose loads are all registers, and the branch split only nets without
+  registers, so neither took it.
+- Functional trees. No buffer served one core mux's functional input
+  alone: core0 and core1 share the net of ``clkbuf_1_1__f_clk_core_gated``,
+  so an RVT swap after the route had nothing to act on, and the ECO's
+  balance before the route had read the five trees 18.8 ps apart with a
+  step of 24.8 ps and made no edit.
+- Shift trees. The stage after the route read SS only, and an RVT buffer
+  slows down about three times as much at SS as at FF (27.9 against 9.6 ps
+  for ``clkdelay_core0_shift_61228``), so the swaps that met 15 ps at SS
+  left 27.1 ps at FF.
+- Port registers. The latest lie below ``clkbuf_3_7_0_clk_group1_regs``,
+  which sat 31 um from the centre of its twelve leaf buffers (x 167 to
+  206 um), and below ``clkbuf_3_6_0_clk_group1_regs``, whose wire and
+  buffer to its far leaf took 72.0 ps where a near leaf takes about 25.
+
+Reading the routed layout with the new swap procedures of
+``flow/eco_clocks.tcl`` gave the check's figures: functional trees 31.8 ps
+at SS and 12.6 ps at FF, shift trees 15.5 ps at SS and 27.1 ps at FF, and
+the branch-register move took ``fail_reg`` from 136.2 ps at SS to a leaf
+11.1 um away.
+
+Changes
+-------
+
+All are in the ECO stage (``flow/eco.tcl``, ``flow/eco_clocks.tcl``,
+``flow/eco_hold.tcl``); the stages up to the base route are unchanged.
+
+- ``etu_branch_centre``: a buffer that drives no register, lies over 20 um
+  from the centre of its loads and has a port register more than 20 ps
+  after the mean below them moves to that centre.
+- ``etu_branch_split`` reads far loads from 75 ps (was 100), and with
+  ``etu_leaf_split`` takes the loads over the mean slew where every load is
+  over the limit.
+- ``etu_branch_registers`` moves a register on a branch net whose clock pin
+  sees over 55 ps at SS to the nearest leaf buffer of that net.
+- ``etu_strong_apart``, after legalisation: of two ungated BUFx12f or
+  BUFx16f clock buffers that share a rail, the one with fewer loads goes to
+  the nearest free sites four to eleven rows away that share no rail with
+  another, stays fixed while the rest is legalised, and is freed after.
+- Before the repair each core tree takes a BUFx2 on its functional input,
+  and the trees are raised by whole BUFx4 steps towards the latest core
+  tree, passing it by at most 0.4 of a step.
+- After the route ``etu_func_swap`` and then ``etu_shift_swap`` choose RVT
+  swaps of buffers that serve one tree's input, each tried alone and read
+  at SS and FF on the extraction, with the fewest swaps that bring both
+  corners within 14 ps (``ETU_ECO_FUNC_TARGET``,
+  ``ETU_ECO_SHIFT_TARGET``). A functional choice that takes setup at SS
+  under the floor is undone.
+
+Runs stopped before the end of their route
+------------------------------------------
+
+Each ran ``make signoff FLOW_THREADS=14`` in the clone of run
+``release-3d6b8cb``, moved to the commit named, where every stage up to the
+base route was up to date.
+
+- Commit d712280, stopped after a minute: a trial of ``etu_strong_apart``
+  on the routed layout of run ``release-3d6b8cb`` stopped on ODB-0359 (a
+  locked cell cannot move), and once that was mended the legaliser put
+  every moved buffer back into its own hole. Commit 036dfe6 sends them to
+  free sites and fixes them there.
+- Commit 036dfe6, stopped in pin access after its repair: the repair's
+  reading put the port registers up to 48.1 ps after their mean, on leaves
+  of ``clkbuf_3_7_0_clk_group1_regs``, which the branch split at 75 ps no
+  longer took because every one of its loads was over the limit; core0
+  stood 19.1 ps before core3 with only its trim to swap. Commit fac729e
+  adds ``etu_branch_centre`` and the rounding above.
+- Commit fac729e, stopped in the first minutes of its route: the latest
+  port registers were then the eight registers of
+  ``clkbuf_4_13_0_clk_group2_regs``, 44.4 ps after the mean, spread over x
+  104 to 171 um and all over the leaf split's limit. Commit 3ee8794 makes
+  both splits take the farther part of such a net.
+
+Run eco-3ee8794
+---------------
+
+Run ``eco-3ee8794`` is ``make signoff FLOW_THREADS=14`` in the clone of run
+``release-3d6b8cb`` (an empty environment apart from ``PATH``,
+``FLOW_HOME`` and ``PYTHON_EXE``, an empty ``HOME``), moved to commit
+3ee8794. Synthesis, floorplan, placement, clock trees, global route and the
+base route were up to date (each stage's hash of its inputs unchanged), so
+the run redid the ECO, its hold stage, the finish and GDS, then ran the
+sign-off command and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 01:42:20
+     -
+   * - synthesis to base route (up to date)
+     - 01:42:25
+     -
+   * - ECO: extraction, edits, repair and detailed route (route 2 h 04 min,
+       32.7 GB peak)
+     - 04:10:13
+     - 2 h 28 min
+   * - ECO hold stage
+     - 04:18:57
+     - 9 min
+   * - finish and GDS
+     - 04:24:34
+     - 6 min
+   * - sign-off command and the project's checks, side by side
+     - 04:53:27
+     - 29 min
+
+The ECO's route took 2 h 04 min against 1 h 37 min in run
+``release-3d6b8cb``: its first three iterations took 27, 38 and 30
+minutes and left 28,084, 4,120 and 2,900 violations, and the next three
+17, 5 and 2 minutes (125, 12 and 0).
+
+Results (``runs/signoff_eco-3ee8794.txt``, ``runs/paths_eco-3ee8794.txt``,
+``runs/clock_tree_eco-3ee8794.txt``, ``runs/ir_eco-3ee8794.txt``, the
+record in ``runs/signoff.csv`` and the picture ``runs/etu_route.png``): the
+verdict is SIGNOFF FAIL, with ir and slack failing and 25 groups passing.
+
+- Drop: sign-off's static drop on VDD is 2.20% (15.4 mV, at the frame
+  buffer of link 0) and on VSS 1.94%, both within 2.4%. The ir group fails
+  only on its pending row, under which nothing fails any more; the row is
+  removed. The seven strong clock buffers that shared a rail were moved
+  (``5_4_eco.log``), and the point of 17.3 mV is gone.
+- Clock slew: the clocks group passes, 22 of 22 items; the worst clock-pin
+  slew at TT is 44.7 ps.
+- Hold: the slack group fails on hold at FF, -7.3 ps in func and in shift
+  at the SI pin of ``u_schedule.u_bank1.fail_reg``, the register that the
+  ECO moved to a leaf buffer, from ``u_schedule.head_data[36]``; 8
+  endpoints miss in func (14.5 ps in all) and 5 in shift. The repair before
+  the route read every hold path at FF at +3.3 ps or more; the hold stage
+  read -17.1 ps at that pin on the routed extraction and brought it to
+  -7.3 ps with an RVT launching register. The port-register swaps that
+  followed accepted each swap while hold stayed at or above -7.3 ps; the
+  smaller misses at ``u_local_in.data_reg`` and at flit registers of links
+  2 and 4 are likely theirs, which was reasoned from the log and not traced.
+  Setup is +2.7 ps at SS in func and +157.2 ps in shift; hold +5.0 ps at
+  SS and +1.0 ps at TT.
+- Clock balance (``make clock-balance``): the functional trees are within
+  14.5 ps at SS and 9.1 ps at FF, against 31.8 and 12.6 ps before. The
+  hold stage's functional swap was read at 12.5 ps at SS but took setup to
+  1.5 ps, under its floor of 2.0 ps, and was undone; the pre-route trims
+  and steps alone gave the result. The shift trees are within 15.2 ps at
+  SS but 22.2 ps at FF, against 20 ps: the best set of RVT swaps was
+  predicted at 21.6 ps. clk_core's port registers lie up to 40.5 ps from
+  their mean at SS (23.6 ps at FF), against 30 ps; the furthest are the
+  barrier's edge registers behind ``u_barrier.u_gate_older``, which the
+  clock-tree step delays by up to 25 ps for setup from
+  ``local_out_ready`` and whose tree, core2, the ECO raised by one BUFx4.
+  Sign-off's own port skew reads 38.3 ps against its 50 ps.
+- The other project checks pass: flow-check, hold-buffers 7.94% (8% is
+  the limit), ir-func 1.34%, ir-shift 1.26%, slvt-share 0%,
+  capture-timing +186.4 ps, scan-sim, capture-sim, bist-sim, four-state,
+  views and views-check.
+
+So ``make signoff`` ended with a non-zero status. The release verdict,
+``make gatesim-selftest`` and ``make views-selftest`` were not run on this
+layout, since its sign-off fails, and no tag names it.
+
+Next steps, from these readings and not yet tried: the branch-register
+move needs the hold of the moved register's inputs read on the route, or
+a leaf whose arrival is near the branch's; the port-register swaps need a
+hold floor that keeps every endpoint at or above the margin rather than at
+the worst value before them; the barrier's useful-skew delay needs sizing
+again once the ECO has moved its tree; and the shift trees need a knob
+that delays FF about as much as SS, such as LVT buffers placed before the
+route, read after it.

@@ -11,29 +11,33 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Routed ETU at 12 design clocks, run release-3d6b8cb (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
+![Routed ETU at 12 design clocks, run eco-3ee8794 (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Head of main: three faults of release 1.0 mended, the layout signed off,
-clock balance open.** Commits db547d2 and 3d6b8cb mend three faults of
-release 1.0 (runs/rtl_repair.rst). An enable arm that met the release of its
-own target in the same cycle was armed and never took effect; it is now
-refused with `enable_passed`. `link_in_reset` rose a cycle before the link
-credit and valid registers were clear; it now follows the units' reset a
-cycle later. The shift clocks drove 28%, 36%, 16% and 20% of the flops; the
-phase groups are now formed by flop count (3,428, 3,235, 3,403 and 3,421 of
-13,487), and `make flow-check` holds each to a quarter within 5%. The block
-was laid out once with these changes in run `release-3d6b8cb`: `make
-signoff` from a clean checkout of commit 3d6b8cb on 14 threads, whose
-checkout was moved during the ECO to commit e499fa4 (bench, planted cases
-and manuals only, no flow input), so that the sign-off command and the
-project's checks ran on commit e499fa4 (runs/release.rst). The sign-off
-command does not pass: its ir group fails on VDD at 2.47% against 2.4%,
-and when this record was written its last five groups had not finished.
-Every project check passes but clock-balance:
-the functional trees' means spread over 31.8 ps at SS against 20 ps, and
-clk_core's port registers lie up to 42.6 ps from their mean against 30 ps,
-so `make signoff` ended with a non-zero status and the item is open in
-`signoff/pending`. No release tag names this layout.
+**Head of main: three faults of release 1.0 mended; its layout misses hold
+by 7.3 ps and the project's clock balance.** Commits db547d2 and 3d6b8cb
+mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
+met the release of its own target in the same cycle was armed and never
+took effect; it is now refused with `enable_passed`. `link_in_reset` rose a
+cycle before the link credit and valid registers were clear; it now follows
+the units' reset a cycle later. The shift clocks drove 28%, 36%, 16% and
+20% of the flops; the phase groups are now formed by flop count (3,428,
+3,235, 3,403 and 3,421 of 13,487), and `make flow-check` holds each to a
+quarter within 5%.
+
+The first layout of that RTL, run `release-3d6b8cb` (`make signoff` from a
+clean checkout of commit 3d6b8cb, runs/release.rst), failed sign-off's
+static drop on VDD (2.47% against 2.4%) and clock-pin slew (131.2 ps at TT
+against 60 ps) and the project's clock balance. The ECO of the head of main
+(commits d712280 to 3ee8794) was run on that layout's base route as run
+`eco-3ee8794`: `make signoff FLOW_THREADS=14` in the clone of that run,
+moved to commit 3ee8794, where every stage up to the base route was up to
+date (runs/eco_balance.rst). It mends the drop (2.20%) and the slew
+(44.7 ps) and brings the functional trees within 14.5 ps, but the sign-off
+command fails on hold at FF, -7.3 ps at the register that the ECO moved to
+a leaf buffer for its slew, and the project's clock-balance check fails on
+the shift trees at FF (22.2 ps against 20 ps) and the port registers
+(40.5 ps against 30 ps). Both items are open in `signoff/pending`, and no
+release tag names this layout.
 
 **Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
 doc/release.rst) stays the release. It signs off, misses the port-register
@@ -41,36 +45,36 @@ target at 39.4 ps and has the three faults above.
 
 ## Targets and results
 
-The figures come from run `release-3d6b8cb` (sign-off excerpt in
-`runs/signoff_release-3d6b8cb.txt`, record in `runs/signoff.csv`, worst
-paths, clock trees and IR in the run's other files under `runs/`), unless the
-row names another run. The bench, coverage and mutant figures are the
-sign-off command's in that run, on commit e499fa4.
+The figures come from run `eco-3ee8794` (sign-off excerpt in
+`runs/signoff_eco-3ee8794.txt`, record in `runs/signoff.csv`, worst paths,
+clock trees and IR in the run's other files under `runs/`), unless the row
+names another run. The bench, coverage and mutant figures are the sign-off
+command's in that run, on commit 3ee8794.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +2.5 ps; FF +175.4 ps (the slack group passes, 36 of 36 items) | sign-off timing (runs/paths_release-3d6b8cb.txt) | met |
-| hold, func | slack 0 or more | FF +3.0 ps, SS +12.3 ps | sign-off timing | met |
-| setup and hold, shift | slack 0 or more | setup +174.4 ps at SS; hold +3.0 ps at FF, +12.3 ps at SS | sign-off timing | met |
+| setup at SS, func, 5% OCV | slack 0 or more | +2.7 ps; FF +172.6 ps | sign-off timing (runs/paths_eco-3ee8794.txt) | met |
+| hold, func | slack 0 or more | FF -7.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg, 8 of 28,005 endpoints, 14.5 ps in all); TT +1.0 ps, SS +5.0 ps | sign-off timing | missed, in `signoff/pending` |
+| setup and hold, shift | slack 0 or more | setup +157.2 ps at SS; hold -7.3 ps at FF (the same path, 5 of 28,001 endpoints), +5.0 ps at SS | sign-off timing | hold missed, in `signoff/pending` |
 | slew and capacitance | 320 ps, Liberty caps | the electrical group passes, 13 of 13 items | sign-off electrical | met |
+| clock-pin slew | at most 60 ps at TT | 44.7 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
 | routing, DRC, LVS | no marker beyond a stock block's | routing 6 of 6, drc 3 of 3 and lvs 7 of 7 items pass; 0 router violations | sign-off routing, drc, lvs | met |
-| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.47% (17.3 mV) at clkbuf_3_7_0_clk_group1_regs; 2.18% in release 1.0 | sign-off ir | missed, in `signoff/pending` |
-| static IR drop, func | 3% at 1.25 times | VDD 1.40%, VSS 1.34% (runs/ir_func_map.png is of release 1.0) | `make ir-func` | met, estimate |
+| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.20% (15.4 mV, at the frame buffer of link 0), VSS 1.94%; 2.47% in run release-3d6b8cb | sign-off ir | met |
+| static IR drop, func | 3% at 1.25 times | VDD 1.32%, VSS 1.34% (runs/ir_func_map.png is of release 1.0) | `make ir-func` | met, estimate |
 | static IR drop, shift | 3% at 1.25 times | VDD 1.12%, VSS 1.26% | `make ir-shift` | met, estimate |
 | utilization at the floorplan | 52% | 51.87% | `make flow-check` | met |
 | SLVT cells | at most 35% | 0% | `make slvt-share` | met |
-| hold buffers | under 8% of cell area | 7.59% (8,241 cells, 771.8 of 10,169.0 um2), 6.89% in release 1.0 | `make hold-buffers` | met |
+| hold buffers | under 8% of cell area | 7.94% | `make hold-buffers` | met |
 | shift clocks | each a quarter of the scan flops within 5% | 3,428, 3,235, 3,403 and 3,421 of 13,487 (+1.7%, -4.1%, +0.9%, +1.5%); release 1.0: 3,765, 4,900, 2,184 and 2,637 | `make flow-check` | met |
 | scan chains | within 5% | 16 chains of 842 and 843 flops | `make flow-check` | met |
 | capture, BIST, four-state, final netlist | as the reference | capture 13,487 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,974 bits | `make scan-sim` | met |
-| capture-mode timing | gate enables met | +184.9 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 31.8 ps at SS (u_clock_mux_core0 480.0 ps to u_clock_mux_core3 511.8 ps), 12.6 ps at FF; shift 15.4 ps at SS, 27.1 ps at FF | `make clock-balance` | missed |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 42.6 ps at SS, 27.6 ps at FF (gen_link[6] token_reg); sign-off not read before this record | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps not read) |
-| clock-pin slew | at most 60 ps at TT | not read before this record (clocks group unfinished) | sign-off clocks | not read |
-| sign-off verdict | SIGNOFF PASS | not SIGNOFF PASS: the ir group fails; the constrained, clocks, exceptions, sdc and goals groups had not finished when this record was written, and every other group passes | `signoff run --record` | missed |
-| release verdict | SIGNOFF PASS, nothing open | not run on this layout | `signoff run --release` | not run |
-| global route overflow | 0 | 0 | release-3d6b8cb, global route | met |
+| capture-mode timing | gate enables met | +186.4 ps | `make capture-timing` | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 14.5 ps at SS, 9.1 ps at FF (31.8 and 12.6 ps in run release-3d6b8cb); shift 15.2 ps at SS, 22.2 ps at FF | `make clock-balance` | shift at FF missed, in `signoff/pending` |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 40.5 ps at SS (u_barrier.edge_record_reg[11]), 23.6 ps at FF; sign-off's port skew 38.3 ps | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps met), in `signoff/pending` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: slack fails on the hold miss above, and ir only on its pending row, which is now removed; 25 groups pass | `signoff run --record` | missed |
+| release verdict | SIGNOFF PASS, nothing open | not run on this layout, since sign-off fails | `signoff run --release` | not run |
+| global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
 | setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
 | schedule rate | one record per 4 cycles | 4.000 | bench `workload` | met |
@@ -79,15 +83,14 @@ sign-off command's in that run, on commit e499fa4.
 | bench runs | all pass | 12 of 12 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (the last proved equivalent) | sign-off mutants | met |
-| die area and instances | at most 25,000 um2; about 49,000 synthesized | the size group passes, 2 of 2 items (its figures not read before this record) | sign-off goals and size | met |
+| die area and instances | at most 25,000 um2; about 49,000 synthesized | 24,996.2 um2; 49,189 logic cells synthesized, 65,941 placed cells; the size and goals groups pass | sign-off size and goals | met |
 
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `release-3d6b8cb`, and the hand-off views were built from it and
-checked (`make views-check`), inside that run. `make gatesim-selftest` and
-`make views-selftest` were not run again on this layout, and the release
-verdict (`signoff run signoff/etu.toml --release`) was not run on it.
+run `eco-3ee8794`, and the hand-off views were built from it and checked
+(`make views-check`), inside that run. `make gatesim-selftest` and `make
+views-selftest` were not run again on this layout.
 
 ## Status
 
@@ -102,17 +105,15 @@ shift; the hold-buffer share, IR drop in both modes with maps; the scan,
 capture, BIST and four-state simulations of the final netlist; the hand-off
 views; release 1.0.
 
-Open: the balance of the functional trees (31.8 ps against 20 ps) and of
-clk_core's port registers (42.6 ps against 30 ps) on the layout with the new
-phase groups (`signoff/pending`). The configuration and the local output now
-share one tree, whose registers lie far apart, and the tree step left it
-22 ps behind the earliest tree; neither the tree step nor the ECO yet delays
-the functional inputs of the four core muxes against each other. No
-clean-checkout run of the head of main, no release verdict and no new tag
-exist for this layout. The shift IR checks average over the shift cycle, so
-the peak current of one shift edge is not measured. The two-chip cases of
-the enable and BIST faults were not simulated, since the bench models one
-chip.
+Open: hold at FF (-7.3 ps at `u_schedule.u_bank1.fail_reg`, which the ECO
+moved to a leaf buffer), the shift trees' balance at FF (22.2 ps against
+20 ps) and clk_core's port registers (40.5 ps against 30 ps, the barrier's
+edge registers that the clock-tree step delays for setup) on the layout of
+run `eco-3ee8794` (`signoff/pending`, runs/eco_balance.rst, which also
+gives the next steps). No release verdict and no new tag exist for this
+layout. The shift IR checks average over the shift cycle, so the peak
+current of one shift edge is not measured. The two-chip cases of the enable
+and BIST faults were not simulated, since the bench models one chip.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. Changes after the freeze are
@@ -147,7 +148,8 @@ Each check has a self-test that must see it fail on a bad input
 `views-selftest`, `flow-check-selftest`). `build/` may be a link to a folder
 elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 1 h 47 min and 30.4 GB on 14 threads in run
-`release-3d6b8cb`, and the ECO's route 1 h 37 min and 31.8 GB; the flow of that run took 225 minutes. `make
+`release-3d6b8cb`, whose flow took 225 minutes; the ECO's route took 2 h
+04 min and 32.7 GB in run `eco-3ee8794`. `make
 signoff SIGNOFF_FLOW=` signs off the layout as built, without asking
 whether the flow's inputs changed.
 
