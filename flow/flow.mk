@@ -60,7 +60,7 @@ FLOW_FINAL_INPUTS = $(ETU_ROOT)/flow/final_pre.tcl
 FINAL_ODB := $(FLOW_ECO_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_ECO_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place groute cts grt route eco final gds flow-check flow-check-selftest flow-image flow-image-final flow-congestion
+.PHONY: synth floorplan place groute cts grt route eco trim final gds flow-check flow-check-selftest flow-image flow-image-final flow-congestion
 
 synth:
 	$(if $(strip $(ETU_VERILOG)),,$(error flow: no RTL, neither design.json nor rtl/*.v))
@@ -106,8 +106,20 @@ eco: route
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold)
 
-final: eco
-	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),finish,eco,$(FINAL_ODB),\
+# Threshold swaps on hold paths after the ECO's hold stage (flow/eco_trim.tcl).
+# The stage reads the ECO's result as a copy, 5_5_hold.odb, made again only
+# when the ECO has run again since, so that it never reads its own output.
+FLOW_TRIM_INPUTS = $(ETU_ROOT)/flow/eco_trim.tcl $(ETU_ROOT)/flow/eco_common.tcl
+
+trim: eco
+	$(call flow_stage,trim,$(FLOW_TRIM_INPUTS),eco,eco,$(FLOW_ECO_RESULTS)/5_route.odb,\
+	  { cmp -s $(FLOW_STAMPS)/eco.sha256 $(FLOW_ECO_RESULTS)/5_5_hold.stamp || \
+	    { cp $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_5_hold.odb && \
+	      cp $(FLOW_STAMPS)/eco.sha256 $(FLOW_ECO_RESULTS)/5_5_hold.stamp; }; } && \
+	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_eco_trim)
+
+final: trim
+	$(call flow_stage,final,$(FLOW_FINAL_INPUTS),finish,trim,$(FINAL_ODB),\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco do-finish)
 
 gds: final
