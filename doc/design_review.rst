@@ -14,7 +14,7 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
-Run ``eco-3ee8794``, the layout of the head of main (runs/eco_balance.rst),
+Run ``trim-2f76353``, the layout of the head of main (runs/eco_balance.rst),
 misses the project's clock-balance check, which rows citing the balance of
 the phase trees or of the port registers rest on: its functional trees are
 within 14.5 ps, but its shift trees spread over 22.2 ps at FF and its port

@@ -136,10 +136,11 @@ one cycle later at both ends, and the phase groups hold 3,428, 3,235,
 2.4%) and clock-pin slew (131.2 ps at TT against 60 ps) and the project's
 clock balance. The ECO of the head of main, run on that layout's base route
 as run ``eco-3ee8794`` (runs/eco_balance.rst), mends the drop (2.20%) and
-the slew (44.7 ps) and brings the functional trees within 14.5 ps, but
-misses hold at FF by 7.3 ps at one moved register, the shift trees'
-balance at FF (22.2 ps against 20 ps) and the port registers' (40.5 ps
-against 30 ps), which ``signoff/pending`` lists. No tag names either
+the slew (44.7 ps) and brings the functional trees within 14.5 ps; with the
+trim stage after it (run ``trim-2f76353``) hold at FF is +1.3 ps and the
+sign-off command's checks pass. The layout misses the shift trees' balance
+at FF (22.2 ps against 20 ps) and the port registers' (40.5 ps against
+30 ps), which ``signoff/pending`` lists. No tag names either
 layout, so release 1.0 stays commit f2e2bdb. The earlier layouts of the
 head of main, runs ``release-6c40210`` and ``eco-486c297``
 (runs/eco_port.rst), were of the RTL before the repair.

@@ -191,11 +191,61 @@ So ``make signoff`` ended with a non-zero status. The release verdict,
 ``make gatesim-selftest`` and ``make views-selftest`` were not run on this
 layout, since its sign-off fails, and no tag names it.
 
-Next steps, from these readings and not yet tried: the branch-register
-move needs the hold of the moved register's inputs read on the route, or
-a leaf whose arrival is near the branch's; the port-register swaps need a
-hold floor that keeps every endpoint at or above the margin rather than at
-the worst value before them; the barrier's useful-skew delay needs sizing
-again once the ECO has moved its tree; and the shift trees need a knob
-that delays FF about as much as SS, such as LVT buffers placed before the
-route, read after it.
+Run trim-2f76353
+----------------
+
+The hold misses of run ``eco-3ee8794`` had LVT cells on their paths that
+the hold stage, which swaps only launching registers, left alone: an
+HB4xp67 between ``u_schedule.head_data[36]`` (already RVT) and
+``fail_reg``'s SI pin, hold buffers ahead of ``u_local_in.data_reg``, and
+LVT launching registers of the flit registers' scan inputs. Commit 2f76353
+adds a stage after the ECO (``flow/eco_trim.tcl``, make target ``trim``)
+that tries the RVT twin of each LVT cell on the worst hold path of every
+endpoint within 3 ps at FF, and keeps a swap that raises the endpoint,
+keeps setup at SS at or above the floor and does not lower the hold TNS at
+FF. No wire changes. It reads the ECO's result from a copy made once for
+each ECO run, so that it never reads its own output.
+
+Run ``trim-2f76353`` is ``make signoff FLOW_THREADS=14`` in the same clone
+at commit 2f76353: every stage up to the ECO was up to date, and the trim,
+finish, GDS, sign-off and the project's checks ran, from 04:57:47 to
+05:32:16 UTC (34 minutes, 7 of them in the flow). While the finish ran,
+the checkout was moved to commit 56cf16e, which removes the pending row
+``etu:slack`` and changes nothing else, but the sign-off command had
+already read the earlier row.
+
+The stage swapped 35 cells in one round (12 hold buffers and 23 launching
+registers), and read hold at FF at +1.3 ps (``5_6_eco_trim.log``). It read
+setup at SS at -0.4 ps on one endpoint before and after its swaps, so its
+setup floor was -0.4 ps; sign-off reads +2.7 ps on the same layout, a
+difference of the flow's session that is not traced. Results (``runs/signoff_trim-2f76353.txt``,
+``runs/paths_trim-2f76353.txt``, the record in ``runs/signoff.csv``; the
+clock-tree and IR excerpts are those of run ``eco-3ee8794`` line for line,
+so they are not repeated):
+
+- Sign-off: hold passes at every corner in both modes, +1.3 ps at FF (the
+  same path, now through the RVT hold buffer), +6.0 ps at TT and +5.0 ps
+  at SS; setup +2.7 ps at SS. The verdict line is SIGNOFF FAIL with 26
+  groups passing and slack failing only on the pending row ``etu:slack``,
+  under which nothing fails any more. The ir group passes (VDD 2.20%,
+  VSS 1.94%), and clocks (44.7 ps of clock-pin slew).
+- ``signoff run signoff/etu.toml -j 12 --out build/signoff/verdict``, run
+  again on the same layout in the same clone at commit 56cf16e from 05:33
+  UTC, gives SIGNOFF PASS with 28 groups passing
+  (``runs/verdict_trim-2f76353.txt``).
+- The project's checks give the figures of run ``eco-3ee8794``: every one
+  passes but clock-balance, which misses the shift trees at FF (22.2 ps
+  against 20 ps) and the port registers (40.5 ps against 30 ps).
+
+The release verdict, ``make gatesim-selftest`` and ``make
+views-selftest`` were not run on this layout, since the clock balance is
+open, and no tag names it.
+
+Next steps, from these readings and not yet tried: the port-register swaps
+of the hold stage need a hold floor that keeps every endpoint at or above
+the margin rather than at the worst value before them; the barrier's
+useful-skew delay needs sizing again once the ECO has moved its tree; the
+shift trees need a knob that delays FF about as much as SS, such as LVT
+buffers placed before the route and read after it; and the first lines of
+``flow/eco_trim.tcl``, which repeat those of ``flow/eco_hold.tcl``, belong
+in ``flow/eco_common.tcl``, a change that redoes the ECO's route.

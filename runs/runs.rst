@@ -192,6 +192,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc, lvs and ir pass
      - 10,210.0
      - 65,941
+   * - ``trim-2f76353``
+     - 12
+     - the trim stage of commit 2f76353 on the layout of ``eco-3ee8794``, then ``make signoff`` on 14 threads
+     - +2.7
+     - 0
+     - +1.3 (FF); +6.0 (TT); +5.0 (SS)
+     - as ``eco-3ee8794`` (no wire changed)
+     - 0 (router); sign-off routing, drc, lvs and ir pass
+     - 10,210.0
+     - 65,941
 
 Records
 -------
@@ -229,7 +239,8 @@ Records
 * ``eco-3ee8794``, with three ECO runs of earlier commits stopped before
   the end of their route: the ECO changes for sign-off's drop and clock
   slew and the project's clock balance on the base route of
-  ``release-3d6b8cb`` (``runs/eco_balance.rst``).
+  ``release-3d6b8cb``, and ``trim-2f76353``, the stage after the ECO that
+  mends its hold misses by threshold swaps (``runs/eco_balance.rst``).
 * ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
   late port registers, from a clean checkout, and the threshold swaps of
   the hold stage that bring them within the specification's 30 ps

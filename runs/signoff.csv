@@ -9,10 +9,10 @@ etu,core_area_um2,24248.1
 etu,die_area_um2,24996.2
 etu,excepted_endpoints,84
 etu,exceptions,17
-etu,hold_slack_ns,-0.00733
+etu,hold_slack_ns,0.001298
 etu,max_delays_ns,1
 etu,period_ns,1
-etu,power_mw,56.9236
+etu,power_mw,56.9232
 etu,setup_slack_ns,0.002697
 etu,synth_cells,52999
 etu,timed_endpoints,57770

@@ -11,11 +11,11 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Routed ETU at 12 design clocks, run eco-3ee8794 (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
+![Routed ETU at 12 design clocks, run eco-3ee8794, whose outlines and wires the trim stage of run trim-2f76353 keeps (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Head of main: three faults of release 1.0 mended; its layout misses hold
-by 7.3 ps and the project's clock balance.** Commits db547d2 and 3d6b8cb
-mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
+**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and misses the project's clock
+balance.** Commits
+db547d2 and 3d6b8cb mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
 met the release of its own target in the same cycle was armed and never
 took effect; it is now refused with `enable_passed`. `link_in_reset` rose a
 cycle before the link credit and valid registers were clear; it now follows
@@ -32,12 +32,16 @@ against 60 ps) and the project's clock balance. The ECO of the head of main
 `eco-3ee8794`: `make signoff FLOW_THREADS=14` in the clone of that run,
 moved to commit 3ee8794, where every stage up to the base route was up to
 date (runs/eco_balance.rst). It mends the drop (2.20%) and the slew
-(44.7 ps) and brings the functional trees within 14.5 ps, but the sign-off
-command fails on hold at FF, -7.3 ps at the register that the ECO moved to
-a leaf buffer for its slew, and the project's clock-balance check fails on
-the shift trees at FF (22.2 ps against 20 ps) and the port registers
-(40.5 ps against 30 ps). Both items are open in `signoff/pending`, and no
-release tag names this layout.
+(44.7 ps) and brings the functional trees within 14.5 ps, but missed hold
+at FF by 7.3 ps. A stage after the ECO (commit 2f76353, `make trim`) swaps
+LVT cells on the worst hold paths to their RVT twins without changing a
+wire; run `trim-2f76353` built it on the same clone and reads hold at FF
+at +1.3 ps. The sign-off command, run again on that layout with the
+pending row of the hold miss removed, gives SIGNOFF PASS with 28 groups
+passing (runs/verdict_trim-2f76353.txt). The project's clock-balance check still fails
+on the shift trees at FF (22.2 ps against 20 ps) and on the port registers
+(40.5 ps against 30 ps), which is open in `signoff/pending`, and no release
+tag names this layout.
 
 **Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
 doc/release.rst) stays the release. It signs off, misses the port-register
@@ -45,17 +49,19 @@ target at 39.4 ps and has the three faults above.
 
 ## Targets and results
 
-The figures come from run `eco-3ee8794` (sign-off excerpt in
-`runs/signoff_eco-3ee8794.txt`, record in `runs/signoff.csv`, worst paths,
-clock trees and IR in the run's other files under `runs/`), unless the row
-names another run. The bench, coverage and mutant figures are the sign-off
-command's in that run, on commit 3ee8794.
+The figures come from run `trim-2f76353` (sign-off excerpt in
+`runs/signoff_trim-2f76353.txt`, record in `runs/signoff.csv`, worst paths
+in `runs/paths_trim-2f76353.txt`) and, for the clock trees and IR, which
+the trim stage does not change, from run `eco-3ee8794`
+(`runs/clock_tree_eco-3ee8794.txt`, `runs/ir_eco-3ee8794.txt`), unless the
+row names another run. The bench, coverage and mutant figures are the
+sign-off command's in run `trim-2f76353`, on commit 2f76353.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +2.7 ps; FF +172.6 ps | sign-off timing (runs/paths_eco-3ee8794.txt) | met |
-| hold, func | slack 0 or more | FF -7.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg, 8 of 28,005 endpoints, 14.5 ps in all); TT +1.0 ps, SS +5.0 ps | sign-off timing | missed, in `signoff/pending` |
-| setup and hold, shift | slack 0 or more | setup +157.2 ps at SS; hold -7.3 ps at FF (the same path, 5 of 28,001 endpoints), +5.0 ps at SS | sign-off timing | hold missed, in `signoff/pending` |
+| setup at SS, func, 5% OCV | slack 0 or more | +2.7 ps; FF +172.8 ps | sign-off timing (runs/paths_trim-2f76353.txt) | met |
+| hold, func | slack 0 or more | FF +1.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg; -7.3 ps in run eco-3ee8794 before the trim stage), TT +6.0 ps, SS +5.0 ps | sign-off timing | met |
+| setup and hold, shift | slack 0 or more | setup +157.2 ps at SS; hold +1.3 ps at FF, +5.0 ps at SS | sign-off timing | met |
 | slew and capacitance | 320 ps, Liberty caps | the electrical group passes, 13 of 13 items | sign-off electrical | met |
 | clock-pin slew | at most 60 ps at TT | 44.7 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
 | routing, DRC, LVS | no marker beyond a stock block's | routing 6 of 6, drc 3 of 3 and lvs 7 of 7 items pass; 0 router violations | sign-off routing, drc, lvs | met |
@@ -72,8 +78,8 @@ command's in that run, on commit 3ee8794.
 | capture-mode timing | gate enables met | +186.4 ps | `make capture-timing` | met |
 | phase trees and clk_cfg | within 20 ps in both modes | func 14.5 ps at SS, 9.1 ps at FF (31.8 and 12.6 ps in run release-3d6b8cb); shift 15.2 ps at SS, 22.2 ps at FF | `make clock-balance` | shift at FF missed, in `signoff/pending` |
 | port registers | within 30 ps of the mean (sign-off: 50 ps) | 40.5 ps at SS (u_barrier.edge_record_reg[11]), 23.6 ps at FF; sign-off's port skew 38.3 ps | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps met), in `signoff/pending` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: slack fails on the hold miss above, and ir only on its pending row, which is now removed; 25 groups pass | `signoff run --record` | missed |
-| release verdict | SIGNOFF PASS, nothing open | not run on this layout, since sign-off fails | `signoff run --release` | not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 groups (runs/verdict_trim-2f76353.txt); the `make signoff` run itself read SIGNOFF FAIL only because its pending row for the hold miss had not yet been removed | `signoff run` | met |
+| release verdict | SIGNOFF PASS, nothing open | not run on this layout, since the clock balance is open | `signoff run --release` | not run |
 | global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
 | setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
@@ -88,7 +94,7 @@ command's in that run, on commit 3ee8794.
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `eco-3ee8794`, and the hand-off views were built from it and checked
+run `trim-2f76353`, and the hand-off views were built from it and checked
 (`make views-check`), inside that run. `make gatesim-selftest` and `make
 views-selftest` were not run again on this layout.
 
@@ -100,17 +106,18 @@ passing runs, a check of the link pins in every cycle, eight planted cases,
 100% line and branch coverage and 30 of 30 mutants caught; constraints by
 mode; the flow from synthesis to GDS with scan insertion, phase groups by
 flop count, clock trees balanced from their muxes, routing, fill, a
-scripted ECO stage and a hold stage after its route; sign-off in func and
+scripted ECO stage, a hold stage after its route and a trim stage after it; sign-off in func and
 shift; the hold-buffer share, IR drop in both modes with maps; the scan,
 capture, BIST and four-state simulations of the final netlist; the hand-off
 views; release 1.0.
 
-Open: hold at FF (-7.3 ps at `u_schedule.u_bank1.fail_reg`, which the ECO
-moved to a leaf buffer), the shift trees' balance at FF (22.2 ps against
-20 ps) and clk_core's port registers (40.5 ps against 30 ps, the barrier's
-edge registers that the clock-tree step delays for setup) on the layout of
-run `eco-3ee8794` (`signoff/pending`, runs/eco_balance.rst, which also
-gives the next steps). No release verdict and no new tag exist for this
+Open: the shift trees' balance at FF (22.2 ps against 20 ps) and clk_core's
+port registers (40.5 ps against 30 ps, the barrier's edge registers that
+the clock-tree step delays for setup) on the layout of run `trim-2f76353`
+(`signoff/pending`, runs/eco_balance.rst, which also gives the next steps).
+The first 50 lines of `flow/eco_trim.tcl` repeat those of
+`flow/eco_hold.tcl`; moving them into `flow/eco_common.tcl` would redo the
+ECO's two-hour route, so it waits for the next ECO run. No release verdict and no new tag exist for this
 layout. The shift IR checks average over the shift cycle, so the peak
 current of one shift edge is not measured. The two-chip cases of the enable
 and BIST faults were not simulated, since the bench models one chip.
@@ -134,7 +141,7 @@ KLayout and, outside CI, rumur from Debian's packages for `make model`.
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement; the early sign-off run on the placed database; `flow-check` and its self-test |
 | `make function` | `signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants` |
 | `make bench`, `make bench-selftest` | the testbench on Verilator without the sign-off command, and its planted faults |
-| `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow to each stage, under `build/flow/` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make trim`, `make final`, `make gds` | the flow to each stage, under `build/flow/` |
 | `make signoff` | the flow to GDS (`SIGNOFF_FLOW`, empty for the layout as built), then the whole sign-off command (`--record`, into `runs/signoff.csv`) beside every check below, with a summary in `build/signoff/summary.txt` and the commit, thread counts and wall time in `build/signoff/run.txt` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make ir-func`, `make ir-shift`, `make slvt-share`, `make hold-buffers`, `make clock-balance`, `make capture-timing` | the project's own target checks on the newest database |
