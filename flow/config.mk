@@ -105,24 +105,24 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # read setup within 1.4 ps of sign-off's on the first routed layout.
 export ETU_ECO_SETUP_MARGIN = 10
 export ETU_ECO_HOLD_MARGIN = 5
-# Hold paths within this margin in ps at FF after the ECO's route take an
-# RVT launching register, if setup at SS stays at or above the lower of its
-# value and the floor (flow/eco_hold.tcl).
-export ETU_ECO_SWAP_MARGIN = 3
-export ETU_ECO_SWAP_SETUP_FLOOR = 2
-# The same stage swaps buffers on the functional inputs of the clock muxes,
-# then on their shift inputs, until the five trees of each mode are within
-# these spreads in ps at SS and at FF on the extraction, against the
-# specification's 20 ps (flow/eco_clocks.tcl).
-export ETU_ECO_FUNC_TARGET = 14
-export ETU_ECO_SHIFT_TARGET = 14
-# The stage then brings clk_core's port registers within this many ps of
-# their mean at both corners by RVT swaps of tree buffers above early ones
-# (flow/eco_clocks.tcl), against the specification's 30 ps.
-export ETU_ECO_PORT_TARGET = 27
 # The ECO routes the changed nets again (flow/eco.tcl), on 14 threads to
 # leave one core free.
 export ETU_ECO_ROUTE_THREADS = 14
+
+# hold
+# Hold paths within this margin in ps at FF after the ECO's route take RVT
+# cells, if setup at SS stays at or above the lower of its value and the
+# floor (flow/eco_hold.tcl, flow/eco_trim.tcl).
+export ETU_ECO_SWAP_MARGIN = 3
+export ETU_ECO_SWAP_SETUP_FLOOR = 2
+# The hold stage chooses threshold swaps of clock-tree cells until the five
+# trees of each mode are within these spreads in ps at SS and at FF on the
+# extraction, against the specification's 20 ps, and clk_core's port
+# registers within the port target of their mean at both corners, against
+# the specification's 30 ps (flow/eco_balance.tcl).
+export ETU_ECO_FUNC_TARGET = 14
+export ETU_ECO_SHIFT_TARGET = 14
+export ETU_ECO_PORT_TARGET = 27
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(ETU_ROOT)/flow/final_pre.tcl

@@ -11,7 +11,8 @@ foreach file {5_route.odb 5_route.sdc} {
     error "eco: cannot read $base_dir/$file"
   }
 }
-file delete -force {*}[glob -nocomplain $::env(RESULTS_DIR)/5_route.* $::env(REPORTS_DIR)/5_4_eco*]
+file delete -force {*}[glob -nocomplain $::env(RESULTS_DIR)/5_route.* $::env(RESULTS_DIR)/5_4_route.* \
+  $::env(RESULTS_DIR)/5_5_hold.* $::env(REPORTS_DIR)/5_4_eco*]
 load_design ../base/5_route.odb ../base/5_route.sdc
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
@@ -110,6 +111,23 @@ puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
 # among them, were the latest port registers, 42.6 ps after the mean.
 puts "eco: [etu_branch_split 75.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
 puts "eco: [etu_branch_registers 55.0] registers on branch nets moved to a leaf buffer"
+
+# useful skew at the barrier's edge registers
+# The clock-tree step delays the barrier's edge registers for setup from
+# local_out_ready (flow/cts.tcl, step 5). On the layout of run
+# trim-2f76353 they came 35 to 40.5 ps after the mean of the port
+# registers at SS, against 30 ps, while the tightest of those paths ran
+# through a 63-load net whose wire alone took about 100 ps. The ECO takes
+# the delay out here, ahead of the repair, so that the setup repair buffers
+# that net instead.
+set skew_removed 0
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_skew_* [$inst getName]]} {
+    etu_buffer_remove $inst
+    incr skew_removed
+  }
+}
+puts "eco: $skew_removed useful-skew buffers removed ahead of the barrier's clock gate"
 
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
@@ -534,9 +552,10 @@ global_connect
 # results
 # extract_parasitics drops the router's patches, which left 22,198 M2
 # min-area and 14,039 V1 enclosure errors, so the results are written first.
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-write_verilog $::env(RESULTS_DIR)/5_route.v -remove_cells [find_physical_only_masters]
+# The swap stages after it (flow/eco_hold.tcl, flow/eco_trim.tcl) read this
+# result and write their own, so that each can run again alone.
+write_db $::env(RESULTS_DIR)/5_4_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_route.sdc
 
 # after the repair
 eco_extract $::env(OBJECTS_DIR)/5_4_eco_after.spef

@@ -14,60 +14,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # implant), so that every wire stays as routed. A swap stays only if it
 # raises the path's slack and leaves setup at the slow corner at or above
 # the lower of its value before the stage and the given floor; otherwise it
-# is undone. The stage rewrites the ECO's results, never its wires.
+# is undone. The stage reads the ECO's result (5_4_route.odb) and writes
+# 5_5_hold.odb, with every wire as the ECO routed it.
 
-foreach file {5_route.odb 5_route.sdc} {
-  if { ![file readable $::env(RESULTS_DIR)/$file] } {
-    error "eco_hold: cannot read $::env(RESULTS_DIR)/$file"
-  }
-}
-load_design 5_route.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
-set_propagated_clock [all_clocks]
 source $::env(ETU_ROOT)/flow/eco_common.tcl
-eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
-eco_port_budgets
+source $::env(ETU_ROOT)/flow/eco_swap.tcl
+eco_swap_session eco_hold 5_4_route.odb 5_4_route.sdc 5_5_eco_hold.rpt
 
-set slow [lindex $::env(CORNERS) 0]
-set fast [lindex $::env(CORNERS) end]
-set margin [eco_number $::env(ETU_ECO_SWAP_MARGIN) "the swap margin"]
-set floor [expr { min([eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"],
-                      [eco_number $::env(ETU_ECO_SWAP_SETUP_FLOOR) "the setup floor"]) }]
-
-proc eco_hold_slack { corner pin } {
-  set ends [find_timing_paths -path_delay min -scenes $corner -to $pin \
-              -group_path_count 1 -endpoint_path_count 1]
-  if { [llength $ends] == 0 } {
-    error "eco_hold: no hold path to [get_full_name $pin]"
-  }
-  return [eco_number [get_property [lindex $ends 0] slack] "hold slack at [get_full_name $pin]"]
-}
-
-set log [open $::env(REPORTS_DIR)/5_4_eco_swaps.rpt w]
-proc eco_hold_note { log line } {
-  puts "eco_hold: $line"
-  puts $log $line
-}
-eco_hold_note $log [format "margin %.1f ps at %s, setup floor %.1f ps at %s" $margin $fast $floor $slow]
-
-# functional trees (flow/eco_clocks.tcl)
+# clock trees (flow/eco_balance.tcl)
 # Delaying a tree moves setup and hold between trees and at the ports, whose
 # budgets count from the clock's mean arrival and are read again. The swaps
 # stay only if setup at SS stays at or above the floor; hold is mended by
-# the register swaps below.
+# the register swaps below and by the trim stage.
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
-set func_swapped [etu_func_swap $::env(ETU_ECO_FUNC_TARGET)]
-if { [llength $func_swapped] } {
-  eco_port_budgets
-  set func_setup [eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"]
-  if { $func_setup < $floor } {
-    eco_hold_note $log [format "functional tree swaps read setup %.1f ps under the floor %.1f ps; undone" $func_setup $floor]
-    etu_swap_undo $func_swapped
-    set func_swapped {}
-    eco_port_budgets
-  }
-}
-eco_hold_note $log "[llength $func_swapped] functional-tree buffers swapped to RVT"
+source $::env(ETU_ROOT)/flow/eco_balance.tcl
+eco_note "[etu_balance_swap $::env(ETU_ECO_FUNC_TARGET) $::env(ETU_ECO_SHIFT_TARGET) $::eco_floor] clock-tree cells swapped to RVT"
 
 set swaps 0
 set tried [dict create]
@@ -75,7 +36,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
   # A timing update frees the path ends, so their names and slacks are read
   # out first, and every object is found again by name.
   set items {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min -scenes $::eco_fast -slack_max $::eco_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_property $path_end startpoint]
     set cells [get_cells -quiet -of_objects $start]
@@ -83,38 +44,38 @@ for { set round 1 } { $round <= 5 } { incr round } {
                      [eco_number [get_property $path_end slack] "hold slack"] \
                      [get_full_name $start] [expr { [llength $cells] ? [get_full_name [lindex $cells 0]] : "" }]]
   }
-  eco_hold_note $log "round $round: [llength $items] hold endpoints under the margin"
+  eco_note "round $round: [llength $items] hold endpoints under the margin"
   set progress 0
   foreach item $items {
     lassign $item end_name slack start_name name
     if { $name eq "" } {
-      eco_hold_note $log [format "%s: %.1f ps from port %s, no swap" $end_name $slack $start_name]
+      eco_note [format "%s: %.1f ps from port %s, no swap" $end_name $slack $start_name]
       continue
     }
     set cell [get_cells $name]
     set master [get_property $cell ref_name]
     if { [dict exists $tried $name] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
-      eco_hold_note $log [format "%s: %.1f ps from %s (%s), no swap left" $end_name $slack $name $master]
+      eco_note [format "%s: %.1f ps from %s (%s), no swap left" $end_name $slack $name $master]
       continue
     }
     dict set tried $name 1
     set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
     set own [get_lib_cells -quiet */$master]
     if { [llength $twin] == 0 || [llength $own] == 0 } {
-      eco_hold_note $log [format "%s: %.1f ps from %s, no RVT twin of %s" $end_name $slack $name $master]
+      eco_note [format "%s: %.1f ps from %s, no RVT twin of %s" $end_name $slack $name $master]
       continue
     }
     replace_cell $cell [lindex $twin 0]
-    set hold [eco_hold_slack $fast [get_pins $end_name]]
-    set setup [eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"]
-    if { $hold > $slack && $setup >= $floor } {
-      eco_hold_note $log [format "%s: %.1f to %.1f ps, %s to %s, setup worst %.1f ps" \
+    set hold [eco_hold_slack $::eco_fast [get_pins $end_name]]
+    set setup [eco_number [sta::worst_slack -corner $::eco_slow -max] "$::eco_slow setup slack"]
+    if { $hold > $slack && $setup >= $::eco_floor } {
+      eco_note [format "%s: %.1f to %.1f ps, %s to %s, setup worst %.1f ps" \
         $end_name $slack $hold $name ${base}_ASAP7_75t_R $setup]
       incr swaps
       incr progress
     } else {
       replace_cell [get_cells $name] [lindex $own 0]
-      eco_hold_note $log [format "%s: %s to RVT read %.1f ps hold, setup worst %.1f ps; undone" \
+      eco_note [format "%s: %s to RVT read %.1f ps hold, setup worst %.1f ps; undone" \
         $end_name $name $hold $setup]
     }
   }
@@ -122,15 +83,14 @@ for { set round 1 } { $round <= 5 } { incr round } {
     break
   }
 }
-eco_hold_note $log "$swaps registers swapped to RVT"
+eco_note "$swaps registers swapped to RVT"
 
-# shift trees (flow/eco_clocks.tcl)
-eco_hold_note $log "[etu_shift_swap $::env(ETU_ECO_SHIFT_TARGET)] shift-tree buffers swapped to RVT"
-eco_hold_note $log "[etu_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $floor $margin] port-register tree buffers swapped to RVT"
-close $log
+# port registers (flow/eco_balance.tcl)
+eco_note "[etu_balance_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $::eco_floor $::eco_margin] port-register tree buffers swapped to RVT"
+close $::eco_log
 
 eco_figures swapped
 
 # results, with every wire as the ECO routed it
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_verilog $::env(RESULTS_DIR)/5_route.v -remove_cells [find_physical_only_masters]
+write_db $::env(RESULTS_DIR)/5_5_hold.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_hold.sdc

@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg at
 # -7.3 ps at FF, with an LVT hold buffer (HB4xp67) between them, and seven
 # smaller misses. This stage reads the ECO's routed result as the hold stage
-# left it (5_5_hold.odb, copied by the make target) on the ECO's extraction
+# left it (5_5_hold.odb) on the ECO's extraction
 # and tries, for each endpoint under the margin at FF, the RVT twin of each
 # LVT cell on its worst hold path, launching register and buffers alike,
 # whose pins and outline are those of the LVT cell, so that no wire
@@ -18,46 +18,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # it is undone. The stage writes the ECO's results again, never
 # its wires.
 
-foreach file {5_5_hold.odb 5_route.sdc} {
-  if { ![file readable $::env(RESULTS_DIR)/$file] } {
-    error "eco_trim: cannot read $::env(RESULTS_DIR)/$file"
-  }
-}
-load_design 5_5_hold.odb 5_route.sdc
-set_thread_count $::env(NUM_CORES)
-set_propagated_clock [all_clocks]
 source $::env(ETU_ROOT)/flow/eco_common.tcl
-eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
-eco_port_budgets
-
-set slow [lindex $::env(CORNERS) 0]
-set fast [lindex $::env(CORNERS) end]
-set margin [eco_number $::env(ETU_ECO_SWAP_MARGIN) "the swap margin"]
-set floor [expr { min([eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"],
-                      [eco_number $::env(ETU_ECO_SWAP_SETUP_FLOOR) "the setup floor"]) }]
-
-proc eco_trim_slack { corner pin } {
-  set ends [find_timing_paths -path_delay min -scenes $corner -to $pin \
-              -group_path_count 1 -endpoint_path_count 1]
-  if { [llength $ends] == 0 } {
-    error "eco_trim: no hold path to [get_full_name $pin]"
-  }
-  return [eco_number [get_property [lindex $ends 0] slack] "hold slack at [get_full_name $pin]"]
-}
-
-set log [open $::env(REPORTS_DIR)/5_6_eco_trim.rpt w]
-proc eco_trim_note { log line } {
-  puts "eco_trim: $line"
-  puts $log $line
-}
-eco_trim_note $log [format "margin %.1f ps at %s, setup floor %.1f ps at %s" $margin $fast $floor $slow]
+source $::env(ETU_ROOT)/flow/eco_swap.tcl
+eco_swap_session eco_trim 5_5_hold.odb 5_5_hold.sdc 5_6_eco_trim.rpt
 
 set swaps 0
 set tried [dict create]
 for { set round 1 } { $round <= 5 } { incr round } {
   # A timing update frees the path ends, so the names are read out first.
   set items {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay min -scenes $::eco_fast -slack_max $::eco_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set cells {}
     foreach point [get_property $path_end points] {
@@ -75,7 +45,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
                      [eco_number [get_property $path_end slack] "hold slack"] \
                      [lsearch -all -inline -not -exact $cells $end_name]]
   }
-  eco_trim_note $log "round $round: [llength $items] hold endpoints under the margin"
+  eco_note "round $round: [llength $items] hold endpoints under the margin"
   set progress 0
   foreach item $items {
     lassign $item end_name slack cells
@@ -92,27 +62,27 @@ for { set round 1 } { $round <= 5 } { incr round } {
       set twin [get_lib_cells -quiet */${base}_ASAP7_75t_R]
       set own [get_lib_cells -quiet */$master]
       if { [llength $twin] == 0 || [llength $own] == 0 } {
-        eco_trim_note $log [format "%s: %s has no RVT twin" $end_name $name]
+        eco_note [format "%s: %s has no RVT twin" $end_name $name]
         continue
       }
-      set tns_before [eco_number [sta::total_negative_slack -corner $fast -min] "$fast hold TNS"]
+      set tns_before [eco_number [sta::total_negative_slack -corner $::eco_fast -min] "$::eco_fast hold TNS"]
       replace_cell $cell [lindex $twin 0]
-      set hold [eco_trim_slack $fast [get_pins $end_name]]
-      set setup [eco_number [sta::worst_slack -corner $slow -max] "$slow setup slack"]
-      set worst [eco_number [sta::worst_slack -corner $fast -min] "$fast hold slack"]
-      set tns [eco_number [sta::total_negative_slack -corner $fast -min] "$fast hold TNS"]
-      if { $hold > $slack && $setup >= $floor && $tns >= $tns_before } {
-        eco_trim_note $log [format "%s: %.1f to %.1f ps, %s to %s, setup worst %.1f ps, hold worst %.1f ps" \
+      set hold [eco_hold_slack $::eco_fast [get_pins $end_name]]
+      set setup [eco_number [sta::worst_slack -corner $::eco_slow -max] "$::eco_slow setup slack"]
+      set worst [eco_number [sta::worst_slack -corner $::eco_fast -min] "$::eco_fast hold slack"]
+      set tns [eco_number [sta::total_negative_slack -corner $::eco_fast -min] "$::eco_fast hold TNS"]
+      if { $hold > $slack && $setup >= $::eco_floor && $tns >= $tns_before } {
+        eco_note [format "%s: %.1f to %.1f ps, %s to %s, setup worst %.1f ps, hold worst %.1f ps" \
           $end_name $slack $hold $name ${base}_ASAP7_75t_R $setup $worst]
         set slack $hold
         incr swaps
         incr progress
       } else {
         replace_cell [get_cells $name] [lindex $own 0]
-        eco_trim_note $log [format "%s: %s to RVT read %.1f ps hold, setup worst %.1f ps, hold worst %.1f ps; undone" \
+        eco_note [format "%s: %s to RVT read %.1f ps hold, setup worst %.1f ps, hold worst %.1f ps; undone" \
           $end_name $name $hold $setup $worst]
       }
-      if { $slack >= $margin } {
+      if { $slack >= $::eco_margin } {
         break
       }
     }
@@ -121,11 +91,12 @@ for { set round 1 } { $round <= 5 } { incr round } {
     break
   }
 }
-eco_trim_note $log "$swaps cells swapped to RVT"
-close $log
+eco_note "$swaps cells swapped to RVT"
+close $::eco_log
 
 eco_figures trimmed
 
 # results, with every wire as the ECO routed it
 write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 write_verilog $::env(RESULTS_DIR)/5_route.v -remove_cells [find_physical_only_masters]

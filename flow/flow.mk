@@ -25,7 +25,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # config.mk sections that a stage reads
-flow_section = awk '/^\# (design|synthesis|floorplan|placement|clock tree|global route|route|eco|finish)$$/ {keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(ETU_ROOT)/flow/config.mk
+flow_section = awk '/^\# (design|synthesis|floorplan|placement|clock tree|global route|route|eco|hold|finish)$$/ {keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(ETU_ROOT)/flow/config.mk
 
 # $(1) stage, $(2) input files, $(3) config section, $(4) upstream stage, $(5) result, $(6) commands
 define flow_stage
@@ -55,12 +55,15 @@ FLOW_CTS_INPUTS = $(ETU_ROOT)/flow/cts_pre.tcl $(ETU_ROOT)/flow/cts.tcl
 FLOW_GRT_INPUTS = $(FLOW_HOME)/platforms/asap7/fastroute.tcl
 FLOW_ROUTE_INPUTS =
 FLOW_ECO_INPUTS = $(ETU_ROOT)/flow/eco_extract.tcl $(ETU_ROOT)/flow/eco.tcl $(ETU_ROOT)/flow/eco_clocks.tcl \
-	$(ETU_ROOT)/flow/eco_common.tcl $(ETU_ROOT)/flow/eco_hold.tcl
+	$(ETU_ROOT)/flow/eco_common.tcl
+FLOW_HOLD_INPUTS = $(ETU_ROOT)/flow/eco_hold.tcl $(ETU_ROOT)/flow/eco_balance.tcl $(ETU_ROOT)/flow/eco_clocks.tcl \
+	$(ETU_ROOT)/flow/eco_common.tcl $(ETU_ROOT)/flow/eco_swap.tcl
+FLOW_TRIM_INPUTS = $(ETU_ROOT)/flow/eco_trim.tcl $(ETU_ROOT)/flow/eco_common.tcl $(ETU_ROOT)/flow/eco_swap.tcl
 FLOW_FINAL_INPUTS = $(ETU_ROOT)/flow/final_pre.tcl
 FINAL_ODB := $(FLOW_ECO_RESULTS)/6_final.odb
 FINAL_GDS := $(FLOW_ECO_RESULTS)/6_final.gds
 
-.PHONY: synth floorplan place groute cts grt route eco trim final gds flow-check flow-check-selftest flow-image flow-image-final flow-congestion
+.PHONY: synth floorplan place groute cts grt route eco hold trim final gds flow-check flow-check-selftest flow-image flow-image-final flow-congestion
 
 synth:
 	$(if $(strip $(ETU_VERILOG)),,$(error flow: no RTL, neither design.json nor rtl/*.v))
@@ -98,24 +101,23 @@ route: grt
 
 # The ECO repairs the routed layout against extracted parasitics and writes
 # its own variant, which the finish then reads. The extraction runs in a
-# process of its own ahead of it (flow/eco_extract.tcl), and the threshold
-# swaps for hold after its route in another (flow/eco_hold.tcl).
+# process of its own ahead of it (flow/eco_extract.tcl). Two stages of
+# threshold swaps follow, each reading the result of the one before and
+# writing its own, so that each runs again alone when its scripts change:
+# clock trees and launching registers for hold (flow/eco_hold.tcl, writes
+# 5_5_hold.odb), then the cells of the worst hold paths (flow/eco_trim.tcl,
+# writes 5_route.odb, which the finish reads).
 eco: route
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),eco,route,$(FLOW_ECO_RESULTS)/5_route.odb,\
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),eco,route,$(FLOW_ECO_RESULTS)/5_4_route.odb,\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+hold: eco
+	$(call flow_stage,hold,$(FLOW_HOLD_INPUTS),hold,eco,$(FLOW_ECO_RESULTS)/5_5_hold.odb,\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold)
 
-# Threshold swaps on hold paths after the ECO's hold stage (flow/eco_trim.tcl).
-# The stage reads the ECO's result as a copy, 5_5_hold.odb, made again only
-# when the ECO has run again since, so that it never reads its own output.
-FLOW_TRIM_INPUTS = $(ETU_ROOT)/flow/eco_trim.tcl $(ETU_ROOT)/flow/eco_common.tcl
-
-trim: eco
-	$(call flow_stage,trim,$(FLOW_TRIM_INPUTS),eco,eco,$(FLOW_ECO_RESULTS)/5_route.odb,\
-	  { cmp -s $(FLOW_STAMPS)/eco.sha256 $(FLOW_ECO_RESULTS)/5_5_hold.stamp || \
-	    { cp $(FLOW_ECO_RESULTS)/5_route.odb $(FLOW_ECO_RESULTS)/5_5_hold.odb && \
-	      cp $(FLOW_STAMPS)/eco.sha256 $(FLOW_ECO_RESULTS)/5_5_hold.stamp; }; } && \
+trim: hold
+	$(call flow_stage,trim,$(FLOW_TRIM_INPUTS),hold,hold,$(FLOW_ECO_RESULTS)/5_route.odb,\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=5_6_eco_trim)
 
 final: trim
