@@ -115,13 +115,16 @@ export ETU_ECO_ROUTE_THREADS = 14
 # floor (flow/eco_hold.tcl, flow/eco_trim.tcl).
 export ETU_ECO_SWAP_MARGIN = 3
 export ETU_ECO_SWAP_SETUP_FLOOR = 2
-# The hold stage chooses threshold swaps of clock-tree cells until the five
-# trees of each mode are within these spreads in ps at SS and at FF on the
-# extraction, against the specification's 20 ps, and clk_core's port
-# registers within the port target of their mean at both corners, against
-# the specification's 30 ps (flow/eco_balance.tcl).
+# The hold stage chooses threshold swaps of clock-tree cells that bring the
+# five trees of each mode within these spreads in ps at SS and at FF on the
+# extraction, and above all within the limit, the specification's 20 ps less
+# a guard for the difference from the clock-balance check's reading (0.5 ps
+# in run trim-2f76353). It then brings clk_core's port registers within the
+# port target of their mean at both corners, against the specification's
+# 30 ps (flow/eco_balance.tcl).
 export ETU_ECO_FUNC_TARGET = 14
 export ETU_ECO_SHIFT_TARGET = 14
+export ETU_ECO_BALANCE_LIMIT = 18
 export ETU_ECO_PORT_TARGET = 27
 
 # finish

@@ -18,16 +18,19 @@
 # at SS and at FF. A tree's cells are the first three buffers of its
 # functional input and of its shift input (each moves one mode), its mux
 # and the buffers below the mux that drive the whole tree (each moves both
-# modes). One subset of cells for each tree is then chosen by coordinate
-# descent, the effects counted as adding up: the cost is 1000 times the sum
-# of the spreads' excess over their targets, plus ten times the mean gap to
-# the latest tree in each figure whose spread is over its target (so that
+# modes). A cell on a functional path that alone takes setup at SS under
+# the floor is left out. One subset of cells for each tree is then chosen
+# by coordinate descent, the effects counted as adding up. The cost is
+# 10,000 times the sum of the spreads' excess over the limit, plus 100
+# times their excess over the targets, plus ten times the mean gap to the
+# latest tree in each figure whose spread is over its target (so that
 # raising one of two early trees counts), plus one for each swap and a
-# hundredth of the delay added at SS. The choice is read together and kept
-# only if it narrows the worst excess, and if setup at SS stays at or
-# above the floor; otherwise it is undone and the choice is made again from
-# the cells that move the shift mode only, which leave functional timing
-# as it is.
+# hundredth of the delay added at SS. The choice is applied a cell at a
+# time, shift-only cells first, with setup read after each cell on a
+# functional path; a cell that takes setup under the floor is undone and
+# left out, and the choice is made again from the trees as they then read.
+# The swaps stay only if they lower the cost of the trees as read at the
+# end.
 
 set ::etu_balance_trees {
   core0 u_clock_mux_core0.u_cell clk_core scan_clk0
@@ -156,8 +159,9 @@ proc etu_balance_swap_cell {cell base flavour} {
   replace_cell [get_cells $cell] [lindex $lib_cells 0]
 }
 
-# cost of a choice (see the head of this file)
-proc etu_balance_cost {means options choice targets} {
+# cost of a choice (see the head of this file); targets and limits are
+# lists of four spreads in ps
+proc etu_balance_cost {means options choice targets limits} {
   set final [dict create]
   set count 0
   set added 0.0
@@ -172,7 +176,7 @@ proc etu_balance_cost {means options choice targets} {
     dict set final $name $values
   }
   set cost [expr {$count + 0.01 * $added}]
-  foreach figure {0 1 2 3} target $targets {
+  foreach figure {0 1 2 3} target $targets limit $limits {
     set values [lmap name $::etu_balance_names {lindex [dict get $final $name] $figure}]
     set latest [tcl::mathfunc::max {*}$values]
     set spread [expr {$latest - [tcl::mathfunc::min {*}$values]}]
@@ -181,10 +185,22 @@ proc etu_balance_cost {means options choice targets} {
       foreach value $values {
         set gap [expr {$gap + $latest - $value}]
       }
-      set cost [expr {$cost + 1000.0 * ($spread - $target) + 10.0 * $gap / [llength $values]}]
+      set cost [expr {$cost + 100.0 * ($spread - $target) + 10.0 * $gap / [llength $values]}]
+    }
+    if {$spread > $limit} {
+      set cost [expr {$cost + 10000.0 * ($spread - $limit)}]
     }
   }
   return $cost
+}
+
+# the choice of no swap
+proc etu_balance_none {} {
+  set choice [dict create]
+  foreach name $::etu_balance_names {
+    dict set choice $name {}
+  }
+  return $choice
 }
 
 # every subset of n items, as lists of indices
@@ -201,18 +217,15 @@ proc etu_balance_subsets {n} {
 }
 
 # choice: dict tree -> list of indices into that tree's options
-proc etu_balance_choose {means options targets} {
-  set choice [dict create]
-  foreach name $::etu_balance_names {
-    dict set choice $name {}
-  }
-  set cost [etu_balance_cost $means $options $choice $targets]
+proc etu_balance_choose {means options targets limits} {
+  set choice [etu_balance_none]
+  set cost [etu_balance_cost $means $options $choice $targets $limits]
   for {set sweep 0} {$sweep < 20} {incr sweep} {
     set improved 0
     foreach name $::etu_balance_names {
       foreach subset [etu_balance_subsets [llength [dict get $options $name]]] {
         set trial [dict replace $choice $name $subset]
-        set trial_cost [etu_balance_cost $means $options $trial $targets]
+        set trial_cost [etu_balance_cost $means $options $trial $targets $limits]
         if {$trial_cost < $cost - 1e-6} {
           set cost $trial_cost
           set choice $trial
@@ -260,10 +273,13 @@ proc etu_balance_undo {swapped} {
   sta::worst_slack_cmd max
 }
 
-# Returns the number of cells swapped.
-proc etu_balance_swap {func_target shift_target floor} {
+# Returns the number of cells swapped. The targets are the spreads that
+# the choice aims at, the limit the specification's, less a guard for the
+# difference between this reading and sign-off's.
+proc etu_balance_swap {func_target shift_target limit floor} {
   set slow_corner [lindex $::env(CORNERS) 0]
   set targets [list $func_target $func_target $shift_target $shift_target]
+  set limits [list $limit $limit $limit $limit]
   # The scan clocks are made clocks for the measurement only; their paths
   # are left out of the slacks, which judge the functional mode.
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
@@ -275,9 +291,9 @@ proc etu_balance_swap {func_target shift_target floor} {
   set means [etu_balance_read routed]
   set setup_before [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
   eco_note [format "balance: setup %.1f ps at SS before the swaps, floor %.1f ps" $setup_before $floor]
-  set before [etu_balance_excess $means $targets]
+  set start_cost [etu_balance_cost $means {} [etu_balance_none] $targets $limits]
   set swapped {}
-  if {$before > 0.0} {
+  if {[etu_balance_excess $means $targets] > 0.0} {
     # each cell's effect, read alone
     set options [dict create]
     foreach name $::etu_balance_names {
@@ -287,7 +303,14 @@ proc etu_balance_swap {func_target shift_target floor} {
         etu_balance_swap_cell $inst $base R
         sta::worst_slack_cmd max
         set after [etu_balance_means $name]
-        set setup [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
+        # A cell that the scan clocks alone pass moves no functional path.
+        # On a functional path the port budgets, which count from the
+        # register nearest the mean arrival, are read again.
+        set setup $setup_before
+        if {$modes ne "shift"} {
+          eco_port_budgets
+          set setup [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
+        }
         etu_balance_swap_cell $inst $base L
         set delta [lmap value $after base_value [dict get $means $name] {expr {$value - $base_value}}]
         eco_note [format "balance: %-5s %s (%s) to RVT adds func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF, setup %.1f ps" \
@@ -300,39 +323,67 @@ proc etu_balance_swap {func_target shift_target floor} {
       }
       dict set options $name $list
     }
+    eco_port_budgets
     sta::worst_slack_cmd max
-    foreach pass {all shift} {
-      if {$pass eq "shift"} {
-        dict for {name list} $options {
-          dict set options $name [lmap option $list {expr {[lindex $option 2] eq "shift" ? $option : [continue]}}]
+    # Effects are read alone and counted as adding up, and setup is read
+    # for each cell alone, so the choice is applied one cell at a time, the
+    # cells that move the shift mode only first. A cell after which setup
+    # falls under the floor is undone and left out, and the choice is made
+    # again from the trees as they then read.
+    for {set round 1} {$round <= 6} {incr round} {
+      set choice [etu_balance_choose $means $options $targets $limits]
+      set predicted [etu_balance_predict $means $options $choice]
+      eco_note [format "balance round %d: predicted spreads func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF" \
+        $round {*}[etu_balance_spreads $predicted]]
+      if {[llength [concat {*}[dict values $choice]]] == 0} {
+        eco_note "balance round $round: no further swap lowers the cost"
+        break
+      }
+      set order {}
+      foreach name $::etu_balance_names {
+        foreach index [dict get $choice $name] {
+          set option [lindex [dict get $options $name] $index]
+          lappend order [list [expr {[lindex $option 2] eq "shift" ? 0 : 1}] $name $option]
         }
       }
-      set choice [etu_balance_choose $means $options $targets]
-      set predicted [etu_balance_predict $means $options $choice]
-      eco_note [format "balance (%s cells): predicted spreads func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF" \
-        $pass {*}[etu_balance_spreads $predicted]]
-      if {[etu_balance_excess $predicted $targets] >= $before} {
-        eco_note "balance ($pass cells): no choice narrows the spreads"
-        continue
+      set failed ""
+      foreach item [lsort -integer -index 0 $order] {
+        lassign $item rank name option
+        lassign $option cell base modes
+        etu_balance_swap_cell $cell $base R
+        if {$modes ne "shift"} {
+          eco_port_budgets
+          set setup [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
+          if {$setup < $floor} {
+            etu_balance_swap_cell $cell $base L
+            eco_port_budgets
+            eco_note [format "balance round %d: %s to RVT read setup %.1f ps under the floor; undone and left out" \
+              $round $cell $setup]
+            set failed [list $name $cell]
+            break
+          }
+        }
+        eco_note "balance round $round: $cell to RVT for $name ($modes)"
+        lappend swapped [list $cell $base]
+        # an applied cell leaves the options
+        dict set options $name [lmap entry [dict get $options $name] {expr {[lindex $entry 0] eq $cell ? [continue] : $entry}}]
       }
-      set swapped [etu_balance_apply $options $choice]
-      set after [etu_balance_read "swapped ($pass cells)"]
+      set means [etu_balance_read "round $round"]
+      if {$failed eq ""} break
+      lassign $failed name cell
+      dict set options $name [lmap entry [dict get $options $name] {expr {[lindex $entry 0] eq $cell ? [continue] : $entry}}]
+    }
+    set end_cost [etu_balance_cost $means {} [etu_balance_none] $targets $limits]
+    if {[llength $swapped] && $end_cost >= $start_cost} {
+      eco_note [format "balance: the swaps raise the cost from %.1f to %.1f; undone" $start_cost $end_cost]
+      etu_balance_undo $swapped
       eco_port_budgets
-      set setup [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
-      if {[etu_balance_excess $after $targets] >= $before || $setup < $floor} {
-        eco_note [format "balance (%s cells): excess %.1f ps from %.1f ps, setup %.1f ps against the floor %.1f ps; undone" \
-          $pass [etu_balance_excess $after $targets] $before $setup $floor]
-        etu_balance_undo $swapped
-        eco_port_budgets
-        set swapped {}
-        continue
-      }
-      set means $after
-      break
+      set swapped {}
+      set means [etu_balance_read undone]
     }
   }
-  eco_note [format "balance: spreads func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF on the extraction" \
-    {*}[etu_balance_spreads $means]]
+  eco_note [format "balance: spreads func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF on the extraction, %d swaps" \
+    {*}[etu_balance_spreads $means] [llength $swapped]]
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
     delete_clock [get_clocks shift_$port]
   }

@@ -28,7 +28,7 @@ eco_swap_session eco_hold 5_4_route.odb 5_4_route.sdc 5_5_eco_hold.rpt
 # the register swaps below and by the trim stage.
 source $::env(ETU_ROOT)/flow/eco_clocks.tcl
 source $::env(ETU_ROOT)/flow/eco_balance.tcl
-eco_note "[etu_balance_swap $::env(ETU_ECO_FUNC_TARGET) $::env(ETU_ECO_SHIFT_TARGET) $::eco_floor] clock-tree cells swapped to RVT"
+eco_note "[etu_balance_swap $::env(ETU_ECO_FUNC_TARGET) $::env(ETU_ECO_SHIFT_TARGET) $::env(ETU_ECO_BALANCE_LIMIT) $::eco_floor] clock-tree cells swapped to RVT"
 
 set swaps 0
 set tried [dict create]
