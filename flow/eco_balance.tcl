@@ -280,14 +280,7 @@ proc etu_balance_swap {func_target shift_target limit floor} {
   set slow_corner [lindex $::env(CORNERS) 0]
   set targets [list $func_target $func_target $shift_target $shift_target]
   set limits [list $limit $limit $limit $limit]
-  # The scan clocks are made clocks for the measurement only; their paths
-  # are left out of the slacks, which judge the functional mode.
-  foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
-    create_clock -name shift_$port -period 5000 [get_ports $port]
-    set_propagated_clock [get_clocks shift_$port]
-    set_false_path -from [get_clocks shift_$port]
-    set_false_path -to [get_clocks shift_$port]
-  }
+  etu_balance_clocks on
   set means [etu_balance_read routed]
   set setup_before [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
   eco_note [format "balance: setup %.1f ps at SS before the swaps, floor %.1f ps" $setup_before $floor]
@@ -384,11 +377,31 @@ proc etu_balance_swap {func_target shift_target limit floor} {
   }
   eco_note [format "balance: spreads func %.1f/%.1f, shift %.1f/%.1f ps at SS/FF on the extraction, %d swaps" \
     {*}[etu_balance_spreads $means] [llength $swapped]]
+  etu_balance_clocks off
+  return [llength $swapped]
+}
+
+# The scan clocks are made clocks for the measurement only; their paths are
+# left out of the slacks, which judge the functional mode.
+proc etu_balance_clocks {state} {
   foreach port {scan_clk0 scan_clk1 scan_clk2 scan_clk3} {
-    delete_clock [get_clocks shift_$port]
+    if {$state eq "on"} {
+      create_clock -name shift_$port -period 5000 [get_ports $port]
+      set_propagated_clock [get_clocks shift_$port]
+      set_false_path -from [get_clocks shift_$port]
+      set_false_path -to [get_clocks shift_$port]
+    } else {
+      delete_clock [get_clocks shift_$port]
+    }
   }
   sta::worst_slack_cmd max
-  return [llength $swapped]
+}
+
+# the trees as they stand, for the log
+proc etu_balance_report {label} {
+  etu_balance_clocks on
+  etu_balance_read $label
+  etu_balance_clocks off
 }
 
 # Port registers after the route, by threshold swaps

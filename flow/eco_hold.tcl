@@ -87,6 +87,7 @@ eco_note "$swaps registers swapped to RVT"
 
 # port registers (flow/eco_balance.tcl)
 eco_note "[etu_balance_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $::eco_floor $::eco_margin] port-register tree buffers swapped to RVT"
+etu_balance_report "after the port swaps"
 close $::eco_log
 
 eco_figures swapped

@@ -141,7 +141,7 @@ KLayout and, outside CI, rumur from Debian's packages for `make model`.
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement; the early sign-off run on the placed database; `flow-check` and its self-test |
 | `make function` | `signoff run signoff/etu.toml --only lock,design,bench,coverage,mutants` |
 | `make bench`, `make bench-selftest` | the testbench on Verilator without the sign-off command, and its planted faults |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make trim`, `make final`, `make gds` | the flow to each stage, under `build/flow/` |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make hold`, `make trim`, `make final`, `make gds` | the flow to each stage, under `build/flow/`; `eco`, `hold` and `trim` are the ECO on the routed layout and its two threshold-swap stages (flow/flow.mk) |
 | `make signoff` | the flow to GDS (`SIGNOFF_FLOW`, empty for the layout as built), then the whole sign-off command (`--record`, into `runs/signoff.csv`) beside every check below, with a summary in `build/signoff/summary.txt` and the commit, thread counts and wall time in `build/signoff/run.txt` |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make ir-func`, `make ir-shift`, `make slvt-share`, `make hold-buffers`, `make clock-balance`, `make capture-timing` | the project's own target checks on the newest database |
