@@ -112,23 +112,6 @@ puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
 puts "eco: [etu_branch_split 75.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
 puts "eco: [etu_branch_registers 55.0] registers on branch nets moved to a leaf buffer"
 
-# useful skew at the barrier's edge registers
-# The clock-tree step delays the barrier's edge registers for setup from
-# local_out_ready (flow/cts.tcl, step 5). On the layout of run
-# trim-2f76353 they came 35 to 40.5 ps after the mean of the port
-# registers at SS, against 30 ps, while the tightest of those paths ran
-# through a 63-load net whose wire alone took about 100 ps. The ECO takes
-# the delay out here, ahead of the repair, so that the setup repair buffers
-# that net instead.
-set skew_removed 0
-foreach inst [$block getInsts] {
-  if {[string match clkdelay_skew_* [$inst getName]]} {
-    etu_buffer_remove $inst
-    incr skew_removed
-  }
-}
-puts "eco: $skew_removed useful-skew buffers removed ahead of the barrier's clock gate"
-
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
 # the repair sees the clocks as they will be routed. An earlier ECO trimmed
