@@ -14,11 +14,11 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
-Run ``trim-2f76353``, the layout of the head of main (runs/eco_balance.rst),
-misses the project's clock-balance check, which rows citing the balance of
-the phase trees or of the port registers rest on: its functional trees are
-within 14.5 ps, but its shift trees spread over 22.2 ps at FF and its port
-registers over 40.5 ps. Those rows hold for release 1.0 only.
+Run ``hold-732b65a``, the layout of the head of main (runs/eco_balance.rst),
+signs off and meets the project's balance of the phase trees (functional
+trees within 15.4 ps, shift trees within 19.8 ps), but its port registers
+lie up to 37.2 ps from their mean against 30 ps, as release 1.0's did
+(39.4 ps), so ``make clock-balance`` fails on both.
 
 .. list-table::
    :header-rows: 1

@@ -249,3 +249,127 @@ shift trees need a knob that delays FF about as much as SS, such as LVT
 buffers placed before the route and read after it; and the first lines of
 ``flow/eco_trim.tcl``, which repeat those of ``flow/eco_hold.tcl``, belong
 in ``flow/eco_common.tcl``, a change that redoes the ECO's route.
+
+Run eco-4a0429f
+---------------
+
+Commit 4a0429f took the barrier's useful skew out in the ECO, ahead of its
+repair: the clock-tree step delays the edge registers behind
+``u_barrier.u_gate_older`` by one BUFx4 (``clkdelay_skew_61231``) for setup
+from ``local_out_ready``, and on the layout of run ``trim-2f76353`` those
+registers were the latest port registers, 35 to 40.5 ps after the mean at
+SS. A preview of that ECO (``ETU_ECO_PREVIEW``, the ECO up to its repair)
+read the repair at +10.6 ps of setup at SS with two buffers added and one
+cell cloned, and the port registers at -19.4 to +31.3 ps on estimates.
+
+Run ``eco-4a0429f`` is ``make eco FLOW_THREADS=14`` in the clone of run
+``release-3d6b8cb`` moved to commit 4a0429f, from 06:49 to 09:00 UTC (the
+detailed route 107 min, 32.5 GB at its peak). The ECO's own extraction of
+its result read:
+
+- setup at SS -31.2 ps (TNS -682.5 ps, 54 endpoints), from
+  ``local_out_ready`` to ``u_barrier.edge_record_reg[33]``: the 63-load net
+  of ``place6872`` was as before, and its wire and the OA21x2 after it took
+  143.9 ps, while the edge registers' clock came 26.3 ps earlier
+  (491.2 ps against 517.5 ps);
+- hold at FF -10.1 ps (three endpoints);
+- port registers at -23.1 to +39.6 ps from their mean at SS (read by a
+  script outside the flow on its routed database): the latest were now
+  ``u_local_in``'s lane counters below ``clkbuf_4_15_0_clk_group2_regs``
+  and ``u_barrier.current``, which the route had moved.
+
+So the repair, on the base route's extraction and estimates of the changed
+nets, read the edge paths some 40 ps better than the route made them; the
+cause was not traced. Taking the delay out would not have met the 30 ps
+target on this route even with setup met. The run was not taken further,
+and commit 732b65a restores the ECO's edits of commit 3ee8794. Its database
+is kept outside the repository and no record beyond this one names it.
+
+Run hold-732b65a
+----------------
+
+Commits 4a0429f to 2de50a8 also split the swaps after the ECO's route into
+stages of their own (``make hold``, ``make trim``; the ECO writes
+``5_4_route.odb``, the hold stage ``5_5_hold.odb``, the trim stage
+``5_route.odb``), moved the session that both share into
+``flow/eco_swap.tcl``, and gave the hold stage a new choice of clock-tree
+swaps (``flow/eco_balance.tcl``): each tree offers the first three buffers
+of its functional and of its shift input, its mux and the stem below the
+mux; each cell's effect on the functional and shift means at SS and FF is
+read alone, a subset for each tree is chosen against the specification's
+20 ps less a 2 ps guard and then against the 14 ps targets, and the choice
+is applied a cell at a time with setup read after each cell on a
+functional path. The port-register swaps now also keep the hold TNS at FF
+from falling.
+
+Run ``hold-732b65a`` is the layout built from these stages on the ECO's
+route of run ``eco-3ee8794``, in the same clone at commit 732b65a:
+
+- The ECO's routed result of run ``eco-3ee8794`` was taken from that run's
+  final stages by taking back the 103 threshold swaps that its hold and
+  trim logs list (17 launching registers, 5 shift-input buffers and 46
+  port-register buffers of the hold stage, 35 cells of the trim stage),
+  which left no RVT cell, as the ECO writes none. It was written as
+  ``5_4_route.odb`` with that run's SDC and extracted again with the
+  platform's rules (``5_4_eco_after.spef``). The hold stage's first
+  reading of the ten tree means equals that run's hold log to 0.1 ps
+  (shift core0 455.4 ps at SS and 261.4 ps at FF, cfg 452.5 and 256.6 ps).
+  The ECO stage itself did not run at commit 732b65a; its edits there are
+  those of commit 3ee8794, but a rebuild from a clean checkout, which
+  would run it again, was not made.
+- The hold, trim, finish and GDS stages ran by the commands of their make
+  recipes on 14 threads, from 09:12 to 09:31 UTC, without stage stamps.
+- ``make signoff SIGNOFF_FLOW= FLOW_THREADS=8 SIGNOFF_THREADS=10`` signed
+  off the layout as built, at commit 6116b4a (which changes only
+  ``signoff/pending``), from 09:38 to 09:59 UTC.
+
+The hold stage (``5_5_eco_hold.log``):
+
+- Trees as routed: functional 16.0 ps at SS and 9.5 ps at FF, shift 42.9
+  and 32.2 ps.
+- Of 29 cells read, five were left out for setup at SS under the floor of
+  2.0 ps, each read alone: ``clkdelay_core0_ftrim_69707`` (1.2 ps),
+  ``u_clock_mux_core0.u_cell`` (1.3 ps), ``clkdelay_core1_ftrim_69708``
+  (1.5 ps), ``u_clock_mux_core1.u_cell`` (-1.4 ps) and
+  ``u_clock_mux_core3.u_cell`` (1.3 ps).
+- Round 1 took seven cells (``clkdelay_core0_trim_70325``,
+  ``clkdelay_core0_shift_61228``, ``wire18019``, the three
+  ``clkdelay_cfg_trim`` buffers and ``clkdelay_core0_func_69711``);
+  ``delaybuf_73_clk_core`` read setup -0.5 ps and was undone. Round 2
+  undid ``clkdelay_core3_ftrim_69710`` (setup 0.9 ps); round 3 took
+  ``u_clock_mux_cfg.u_cell``. The trees then read 17.4 and 11.6 ps
+  (functional) and 11.2 and 19.1 ps (shift) at SS and FF.
+- 13 launching registers took RVT for hold, and 84 port-register buffers
+  brought the port registers from 40.9 to 37.2 ps; they moved core1's
+  shift tree 0.8 ps later at FF, so the trees ended at 15.4, 10.9, 12.6
+  and 19.8 ps.
+- The trim stage swapped 40 cells and read hold at FF at +1.3 ps.
+
+Results (``runs/signoff_hold-732b65a.txt``, ``runs/paths_hold-732b65a.txt``,
+``runs/clock_tree_hold-732b65a.txt``, ``runs/ir_hold-732b65a.txt``, the
+record in ``runs/signoff.csv``):
+
+- Sign-off: SIGNOFF PASS, 27 groups passing. Setup at SS +1.2 ps (the
+  same path from ``local_out_ready``), hold at FF +1.3 ps, at TT +5.6 ps,
+  at SS +5.0 ps; shift setup +157.2 ps; drop 2.20% on VDD; clock-pin slew
+  44.7 ps; sign-off's port skew 36.3 ps against its 50 ps.
+- The project's checks all pass but clock-balance: the functional trees
+  are 15.4 ps apart at SS and 10.9 ps at FF and the shift trees 12.6 and
+  19.8 ps, within the 20 ps; the port registers reach 37.2 ps from their
+  mean at SS (``u_barrier.edge_record_reg[11]``) against 30 ps, which
+  fails the check. Hold buffers 7.94%, IR 1.34% (func) and 1.26% (shift)
+  at 1.25 times, 0% SLVT.
+- The scan, capture, BIST and four-state simulations and the hand-off
+  views ran on this layout's final netlist inside the same run and pass.
+
+The release verdict, ``make gatesim-selftest`` and ``make views-selftest``
+were not run on this layout, since the clock balance is open, and no tag
+names it.
+
+What stays open: the port registers. On both routes read this session the
+late end was set by registers whose clock cannot be made earlier without a
+wire change (the LVT cells are the fastest that the flow loads). The
+barrier's edge registers need the delay for setup until the 63-load net of
+``place6872`` is buffered, and the ECO's repair did not buffer it; a fix
+would buffer that net in the ECO before the delay is taken out, and judge
+it on a route, which takes the two hours of one ECO run.

@@ -202,6 +202,26 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc, lvs and ir pass
      - 10,210.0
      - 65,941
+   * - ``eco-4a0429f``
+     - 12
+     - the ECO of commit 4a0429f (useful skew taken out) on the base route of ``release-3d6b8cb``, ``make eco`` on 14 threads; not signed off
+     - -31.2 (the ECO's own extraction)
+     - -682.5
+     - -10.1 (FF, the ECO's own extraction)
+     - not printed (incremental)
+     - 0 (router)
+     - not read
+     - not read
+   * - ``hold-732b65a``
+     - 12
+     - the hold and trim stages of commit 732b65a on the ECO route of ``eco-3ee8794``, then ``make signoff SIGNOFF_FLOW=`` at commit 6116b4a
+     - +1.2
+     - 0
+     - +1.3 (FF); +5.6 (TT); +5.0 (SS)
+     - as ``eco-3ee8794`` (no wire changed)
+     - 0 (router); sign-off routing, drc, lvs and ir pass
+     - 10,210.0
+     - 65,941
 
 Records
 -------
@@ -240,7 +260,10 @@ Records
   the end of their route: the ECO changes for sign-off's drop and clock
   slew and the project's clock balance on the base route of
   ``release-3d6b8cb``, and ``trim-2f76353``, the stage after the ECO that
-  mends its hold misses by threshold swaps (``runs/eco_balance.rst``).
+  mends its hold misses by threshold swaps; ``eco-4a0429f``, the ECO
+  without the barrier's useful skew, and ``hold-732b65a``, the hold stage
+  that balances the clock trees of both modes, on the ECO route of
+  ``eco-3ee8794`` (``runs/eco_balance.rst``).
 * ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
   late port registers, from a clean checkout, and the threshold swaps of
   the hold stage that bring them within the specification's 30 ps

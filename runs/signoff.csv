@@ -9,11 +9,11 @@ etu,core_area_um2,24248.1
 etu,die_area_um2,24996.2
 etu,excepted_endpoints,84
 etu,exceptions,17
-etu,hold_slack_ns,0.001298
+etu,hold_slack_ns,0.001299
 etu,max_delays_ns,1
 etu,period_ns,1
-etu,power_mw,56.9232
-etu,setup_slack_ns,0.002697
+etu,power_mw,56.9172
+etu,setup_slack_ns,0.001239
 etu,synth_cells,52999
 etu,timed_endpoints,57770
 etu,wire_length_um,546889

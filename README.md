@@ -11,10 +11,10 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Routed ETU at 12 design clocks, run eco-3ee8794, whose outlines and wires the trim stage of run trim-2f76353 keeps (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
+![Routed ETU at 12 design clocks, run eco-3ee8794, whose outlines and wires run hold-732b65a keeps (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and misses the project's clock
-balance.** Commits
+**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and misses the project's
+port-register target.** Commits
 db547d2 and 3d6b8cb mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
 met the release of its own target in the same cycle was armed and never
 took effect; it is now refused with `enable_passed`. `link_in_reset` rose a
@@ -27,21 +27,21 @@ quarter within 5%.
 The first layout of that RTL, run `release-3d6b8cb` (`make signoff` from a
 clean checkout of commit 3d6b8cb, runs/release.rst), failed sign-off's
 static drop on VDD (2.47% against 2.4%) and clock-pin slew (131.2 ps at TT
-against 60 ps) and the project's clock balance. The ECO of the head of main
-(commits d712280 to 3ee8794) was run on that layout's base route as run
-`eco-3ee8794`: `make signoff FLOW_THREADS=14` in the clone of that run,
-moved to commit 3ee8794, where every stage up to the base route was up to
-date (runs/eco_balance.rst). It mends the drop (2.20%) and the slew
-(44.7 ps) and brings the functional trees within 14.5 ps, but missed hold
-at FF by 7.3 ps. A stage after the ECO (commit 2f76353, `make trim`) swaps
-LVT cells on the worst hold paths to their RVT twins without changing a
-wire; run `trim-2f76353` built it on the same clone and reads hold at FF
-at +1.3 ps. The sign-off command, run again on that layout with the
-pending row of the hold miss removed, gives SIGNOFF PASS with 28 groups
-passing (runs/verdict_trim-2f76353.txt). The project's clock-balance check still fails
-on the shift trees at FF (22.2 ps against 20 ps) and on the port registers
-(40.5 ps against 30 ps), which is open in `signoff/pending`, and no release
-tag names this layout.
+against 60 ps) and the project's clock balance. The ECO of commit 3ee8794,
+run on that layout's base route as run `eco-3ee8794`, mends the drop
+(2.20%) and the slew (44.7 ps). After its route, the hold stage of commit
+732b65a chooses threshold swaps of clock-tree cells for both modes and both
+corners together, and the trim stage mends the last hold paths; run
+`hold-732b65a` built both on that ECO's route and signs off: SIGNOFF PASS
+with 27 groups passing (runs/signoff_hold-732b65a.txt, runs/eco_balance.rst,
+which also says how that route was taken back from run `eco-3ee8794`'s
+final stages). The functional trees are within 15.4 ps and the shift trees
+within 19.8 ps at SS and FF, against 20 ps. The project's clock-balance
+check still fails on clk_core's port registers, 37.2 ps from their mean
+against 30 ps (the barrier's edge registers, which the clock-tree step
+delays for setup from `local_out_ready`), which is open in
+`signoff/pending`, and no release tag names this layout. Run `eco-4a0429f`
+took that delay out in the ECO and missed setup by 31.2 ps after its route.
 
 **Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
 doc/release.rst) stays the release. It signs off, misses the port-register
@@ -49,18 +49,18 @@ target at 39.4 ps and has the three faults above.
 
 ## Targets and results
 
-The figures come from run `trim-2f76353` (sign-off excerpt in
-`runs/signoff_trim-2f76353.txt`, record in `runs/signoff.csv`, worst paths
-in `runs/paths_trim-2f76353.txt`) and, for the clock trees and IR, which
-the trim stage does not change, from run `eco-3ee8794`
-(`runs/clock_tree_eco-3ee8794.txt`, `runs/ir_eco-3ee8794.txt`), unless the
-row names another run. The bench, coverage and mutant figures are the
-sign-off command's in run `trim-2f76353`, on commit 2f76353.
+The figures come from run `hold-732b65a` (sign-off excerpt in
+`runs/signoff_hold-732b65a.txt`, record in `runs/signoff.csv`, worst paths
+in `runs/paths_hold-732b65a.txt`, clock trees in
+`runs/clock_tree_hold-732b65a.txt`, IR in `runs/ir_hold-732b65a.txt`, the
+swap stages in `runs/hold_hold-732b65a.txt`), unless the row names another
+run. The bench, coverage and mutant figures are the sign-off command's in
+that run, on commit 6116b4a.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +2.7 ps; FF +172.8 ps | sign-off timing (runs/paths_trim-2f76353.txt) | met |
-| hold, func | slack 0 or more | FF +1.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg; -7.3 ps in run eco-3ee8794 before the trim stage), TT +6.0 ps, SS +5.0 ps | sign-off timing | met |
+| setup at SS, func, 5% OCV | slack 0 or more | +1.2 ps (local_out_ready to u_barrier.edge_record_reg[33]); TT +113.0 ps, FF +172.2 ps | sign-off timing (runs/paths_hold-732b65a.txt) | met |
+| hold, func | slack 0 or more | FF +1.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg), TT +5.6 ps, SS +5.0 ps | sign-off timing | met |
 | setup and hold, shift | slack 0 or more | setup +157.2 ps at SS; hold +1.3 ps at FF, +5.0 ps at SS | sign-off timing | met |
 | slew and capacitance | 320 ps, Liberty caps | the electrical group passes, 13 of 13 items | sign-off electrical | met |
 | clock-pin slew | at most 60 ps at TT | 44.7 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
@@ -76,9 +76,9 @@ sign-off command's in run `trim-2f76353`, on commit 2f76353.
 | capture, BIST, four-state, final netlist | as the reference | capture 13,487 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,974 bits | `make scan-sim` | met |
 | capture-mode timing | gate enables met | +186.4 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 14.5 ps at SS, 9.1 ps at FF (31.8 and 12.6 ps in run release-3d6b8cb); shift 15.2 ps at SS, 22.2 ps at FF | `make clock-balance` | shift at FF missed, in `signoff/pending` |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 40.5 ps at SS (u_barrier.edge_record_reg[11]), 23.6 ps at FF; sign-off's port skew 38.3 ps | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps met), in `signoff/pending` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 groups (runs/verdict_trim-2f76353.txt); the `make signoff` run itself read SIGNOFF FAIL only because its pending row for the hold miss had not yet been removed | `signoff run` | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 15.4 ps at SS, 10.9 ps at FF; shift 12.6 ps at SS, 19.8 ps at FF (22.2 ps at FF in run trim-2f76353, 27.1 ps in run release-3d6b8cb) | `make clock-balance` | met |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 37.2 ps at SS (u_barrier.edge_record_reg[11]), 22.6 ps at FF; sign-off's port skew 36.3 ps | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps met), in `signoff/pending` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_hold-732b65a.txt) | `signoff run` | met |
 | release verdict | SIGNOFF PASS, nothing open | not run on this layout, since the clock balance is open | `signoff run --release` | not run |
 | global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
 | setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
@@ -94,7 +94,7 @@ sign-off command's in run `trim-2f76353`, on commit 2f76353.
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `trim-2f76353`, and the hand-off views were built from it and checked
+run `hold-732b65a`, and the hand-off views were built from it and checked
 (`make views-check`), inside that run. `make gatesim-selftest` and `make
 views-selftest` were not run again on this layout.
 
@@ -106,18 +106,22 @@ passing runs, a check of the link pins in every cycle, eight planted cases,
 100% line and branch coverage and 30 of 30 mutants caught; constraints by
 mode; the flow from synthesis to GDS with scan insertion, phase groups by
 flop count, clock trees balanced from their muxes, routing, fill, a
-scripted ECO stage, a hold stage after its route and a trim stage after it; sign-off in func and
-shift; the hold-buffer share, IR drop in both modes with maps; the scan,
+scripted ECO stage, a hold stage after its route that balances the clock
+trees of both modes by threshold swaps and a trim stage after it; the
+functional and shift trees within 20 ps; sign-off in func and shift; the hold-buffer share, IR drop in both modes with maps; the scan,
 capture, BIST and four-state simulations of the final netlist; the hand-off
 views; release 1.0.
 
-Open: the shift trees' balance at FF (22.2 ps against 20 ps) and clk_core's
-port registers (40.5 ps against 30 ps, the barrier's edge registers that
-the clock-tree step delays for setup) on the layout of run `trim-2f76353`
-(`signoff/pending`, runs/eco_balance.rst, which also gives the next steps).
-The first 50 lines of `flow/eco_trim.tcl` repeat those of
-`flow/eco_hold.tcl`; moving them into `flow/eco_common.tcl` would redo the
-ECO's two-hour route, so it waits for the next ECO run. No release verdict and no new tag exist for this
+Open: clk_core's port registers, 37.2 ps from their mean against 30 ps on
+the layout of run `hold-732b65a` (the barrier's edge registers, which the
+clock-tree step delays for setup from `local_out_ready`; `signoff/pending`,
+runs/eco_balance.rst). Taking the delay out in the ECO (run `eco-4a0429f`)
+missed setup by 31.2 ps, since the ECO's repair left the 63-load net on that
+path unbuffered. That layout's ECO stage was not rebuilt at commit 732b65a:
+its route was taken back from run `eco-3ee8794`'s final stages by undoing
+their threshold swaps (runs/eco_balance.rst), and a rebuild from a clean
+checkout was not made. The shift trees meet the 20 ps at FF by 0.2 ps, and
+setup at SS by 1.2 ps. No release verdict and no new tag exist for this
 layout. The shift IR checks average over the shift cycle, so the peak
 current of one shift edge is not measured. The two-chip cases of the enable
 and BIST faults were not simulated, since the bench models one chip.
@@ -156,7 +160,8 @@ Each check has a self-test that must see it fail on a bad input
 elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 1 h 47 min and 30.4 GB on 14 threads in run
 `release-3d6b8cb`, whose flow took 225 minutes; the ECO's route took 2 h
-04 min and 32.7 GB in run `eco-3ee8794`. `make
+04 min and 32.7 GB in run `eco-3ee8794` and 1 h 47 min in run
+`eco-4a0429f`; the hold stage took 14 minutes in run `hold-732b65a`. `make
 signoff SIGNOFF_FLOW=` signs off the layout as built, without asking
 whether the flow's inputs changed.
 
