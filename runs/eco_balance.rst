@@ -278,9 +278,16 @@ its result read:
   ``u_local_in``'s lane counters below ``clkbuf_4_15_0_clk_group2_regs``
   and ``u_barrier.current``, which the route had moved.
 
-So the repair, on the base route's extraction and estimates of the changed
-nets, read the edge paths some 40 ps better than the route made them; the
-cause was not traced. Taking the delay out would not have met the 30 ps
+So the repair read the edge paths some 40 ps better than the route made
+them. Two readings made afterwards by scripts outside the flow point at
+the net of ``place6872`` (``net6869``, 63 loads in a box of about 19 by
+12 um): on the base route's extraction, with the delay still in place,
+the path through it to ``edge_record_reg[33]`` reads -3.7 ps at SS, with
+68.3 ps of wire and 207.5 ps of slew at ``_73153_/A2``; in the preview,
+after the repair, the worst path to that register went through another
+input of its logic at +30.3 ps, so the repair's session read that net
+with parasitics other than the extraction's. Which step replaced them was
+not traced. The route then laid the net as badly as before. Taking the delay out would not have met the 30 ps
 target on this route even with setup met. The run was not taken further,
 and commit 732b65a restores the ECO's edits of commit 3ee8794. Its database
 is kept outside the repository and no record beyond this one names it.
