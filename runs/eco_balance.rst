@@ -369,9 +369,10 @@ record in ``runs/signoff.csv``):
 - The scan, capture, BIST and four-state simulations and the hand-off
   views ran on this layout's final netlist inside the same run and pass.
 
-The release verdict, ``make gatesim-selftest`` and ``make views-selftest``
-were not run on this layout, since the clock balance is open, and no tag
-names it.
+``make gatesim-selftest`` and ``make views-selftest`` ran afterwards on
+this layout in the same clone at commit 6116b4a, and every planted case
+failed as expected. The release verdict was not run, since the clock
+balance is open, and no tag names the layout.
 
 What stays open: the port registers. On both routes read this session the
 late end was set by registers whose clock cannot be made earlier without a

@@ -96,7 +96,8 @@ specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
 run `hold-732b65a`, and the hand-off views were built from it and checked
 (`make views-check`), inside that run. `make gatesim-selftest` and `make
-views-selftest` were not run again on this layout.
+views-selftest` ran on this layout afterwards in the same clone at commit
+6116b4a: every planted case failed as expected.
 
 ## Status
 
