@@ -380,4 +380,12 @@ wire change (the LVT cells are the fastest that the flow loads). The
 barrier's edge registers need the delay for setup until the 63-load net of
 ``place6872`` is buffered, and the ECO's repair did not buffer it; a fix
 would buffer that net in the ECO before the delay is taken out, and judge
-it on a route, which takes the two hours of one ECO run.
+it on a route, which takes the two hours of one ECO run. A preview made
+by a scratch copy of the ECO of commit 4a0429f, not part of this
+repository, split each buffer's net of more than 32 loads with less setup
+slack at SS than the ECO's margin into parts of at most 16 loads, each
+driven by a BUFx6f at its centre: it split the nets of ``place7140``
+(65 loads, -5.2 ps), ``place6872`` (63 loads, -33.2 ps) and
+``load_slew15290`` (49 loads, -15.0 ps) with 13 buffers, and after the
+repair read ``edge_record_reg[33]`` at +32.0 ps on placement estimates of
+the new nets. It was not routed.
