@@ -406,24 +406,22 @@ proc etu_balance_report {label} {
 
 # Port registers after the route, by threshold swaps
 #
-# On the layout of run release-6c40210 the branch split above brought
-# u_local_in's lane counters from +39.4 to within +20 ps of the mean, and
-# the latest port registers were then those of gen_link[4]'s gated flit
-# clock at +30.8 ps at SS (17.3 ps at FF), against the specification's
-# 30 ps. No wire is changed after the route, and the libraries hold no
-# faster twin of the LVT buffers that the flow loads, so the late end is
-# brought in by moving the mean: tree buffers whose port registers are all
-# early take their RVT twin, whose pins and outline are those of the LVT
-# cell. Each candidate buffer is scored by how early its port registers
-# are in sum; a buffer with any port register less than 10 ps before the
-# mean below it is left alone, so that no register is pushed towards the
-# late end. Swaps are tried in score order, each read on the extraction at
-# both corners, and kept only if they narrow the worst distance from the
-# mean and leave setup at SS at or above the floor and hold at FF at or
-# above the lower of its value before and the margin, and the total
-# negative hold slack at FF does not fall, so that no endpoint goes under
-# zero that was not. The stage stops when the worst distance is within the
-# target.
+# No wire is changed after the route, and the libraries hold no faster twin
+# of the LVT buffers that the flow loads, so the late end is brought in by
+# moving the mean: tree buffers above the port registers that are not late
+# take their RVT twin, whose pins and outline are those of the LVT cell. A
+# buffer is a candidate if every port register below it lies at least
+# 8 ps before the latest, so that none is pushed past the late end; the
+# stems of the phase trees count, since each carries a quarter or more of
+# the port registers. Candidates are tried by the sum of their port
+# registers' distances before the latest, the largest first, each read on
+# the extraction at both corners, and kept only if they narrow the worst
+# distance from the mean and leave setup at SS at or above the floor and
+# hold at FF at or above the lower of its value before and the margin, the
+# total negative hold slack at FF does not fall, so that no endpoint goes
+# under zero that was not, and no spread of the phase trees (func and shift,
+# SS and FF) ends above the larger of the balance limit and its value before
+# these swaps. The stage stops when the worst distance is within the target.
 
 # port-register arrivals at both corners: {slow fast}, each a list of
 # {pin arrival_ps}
@@ -493,7 +491,7 @@ proc etu_func_chain {mux clock} {
   return [etu_input_chain [etu_clock_input $mux $clock]]
 }
 
-proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
+proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin limit} {
   set slow_corner [lindex $::env(CORNERS) 0]
   set fast_corner [lindex $::env(CORNERS) end]
   set arrivals [etu_port_arrivals $clock $patterns]
@@ -502,8 +500,12 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
   if {$worst <= $target_ps} {
     return 0
   }
-  # candidates: buffers with only early port registers below them, the
-  # earliest sum first
+  set latest_all -1e9
+  foreach entry [lindex $arrivals 0] {
+    set latest_all [expr {max($latest_all, [lindex $entry 1] - $mean)}]
+  }
+  # candidates: buffers whose port registers all lie 8 ps or more before
+  # the latest, the largest sum of distances before the latest first
   set sums [dict create]
   set latest [dict create]
   foreach entry [lindex $arrivals 0] {
@@ -515,7 +517,7 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
       if {![dict exists $sums $name]} {
         dict set sums $name 0.0
       }
-      dict set sums $name [expr {[dict get $sums $name] + $offset}]
+      dict set sums $name [expr {[dict get $sums $name] + $latest_all - $offset}]
       if {![dict exists $latest $name] || $offset > [dict get $latest $name]} {
         dict set latest $name $offset
       }
@@ -523,15 +525,21 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
   }
   set candidates {}
   dict for {name sum} $sums {
-    if {[dict get $latest $name] > -10.0} continue
+    if {[dict get $latest $name] > $latest_all - 8.0} continue
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
     if {[llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]] == 0} continue
     lappend candidates [list $name $base $sum]
   }
-  set candidates [lsort -real -index 2 $candidates]
+  set candidates [lsort -real -decreasing -index 2 $candidates]
+  eco_note [format "ports: latest +%.1f ps, %d candidate buffers" $latest_all [llength $candidates]]
   set hold_floor [expr {min([sta::worst_slack -corner $fast_corner -min], $hold_margin)}]
   set hold_total [sta::total_negative_slack -corner $fast_corner -min]
+  etu_balance_clocks on
+  set spread_limits [lmap spread [etu_balance_spreads [etu_balance_read "before the port swaps"]] {
+    expr {max($spread, $limit)}
+  }]
+  etu_balance_clocks off
   set swaps 0
   foreach candidate $candidates {
     lassign $candidate name base sum
@@ -540,7 +548,19 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
     set setup [sta::worst_slack -corner $slow_corner -max]
     set hold [sta::worst_slack -corner $fast_corner -min]
     set total [sta::total_negative_slack -corner $fast_corner -min]
-    if {$trial < $worst && $setup >= $setup_floor && $hold >= $hold_floor && $total >= $hold_total - 1e-3} {
+    set keep [expr {$trial < $worst && $setup >= $setup_floor && $hold >= $hold_floor && $total >= $hold_total - 1e-3}]
+    set spreads {}
+    if {$keep} {
+      etu_balance_clocks on
+      set spreads [etu_balance_spreads [etu_balance_read "with $name in RVT"]]
+      etu_balance_clocks off
+      foreach spread $spreads spread_limit $spread_limits {
+        if {$spread > $spread_limit} {
+          set keep 0
+        }
+      }
+    }
+    if {$keep} {
       eco_note [format "ports: %s to RVT: worst %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" \
         $name $worst $trial $setup $hold]
       set worst $trial
@@ -549,6 +569,10 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin} {
       if {$worst <= $target_ps} break
     } else {
       etu_balance_swap_cell $name $base L
+      if {[llength $spreads]} {
+        eco_note [format "ports: %s to RVT: worst %.1f ps but trees %s ps; undone" $name $trial \
+          [join [lmap spread $spreads {format %.1f $spread}] /]]
+      }
     }
   }
   sta::worst_slack_cmd max

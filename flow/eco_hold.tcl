@@ -86,7 +86,7 @@ for { set round 1 } { $round <= 5 } { incr round } {
 eco_note "$swaps registers swapped to RVT"
 
 # port registers (flow/eco_balance.tcl)
-eco_note "[etu_balance_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $::eco_floor $::eco_margin] port-register tree buffers swapped to RVT"
+eco_note "[etu_balance_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $::eco_floor $::eco_margin $::env(ETU_ECO_BALANCE_LIMIT)] port-register tree buffers swapped to RVT"
 etu_balance_report "after the port swaps"
 close $::eco_log
 
