@@ -112,6 +112,97 @@ puts "eco: [etu_leaf_split 55.0] leaf buffers copied for far registers"
 puts "eco: [etu_branch_split 75.0 20.0 clk_core {link* local_* cfg_*}] branch buffers copied for far leaf buffers"
 puts "eco: [etu_branch_registers 55.0] registers on branch nets moved to a leaf buffer"
 
+# useful skew at the barrier's edge registers
+# The clock-tree step delays the barrier's edge registers for setup from
+# local_out_ready (flow/cts.tcl, step 5), which puts them at the late end of
+# clk_core's port registers. The ECO takes that delay out ahead of its
+# repair, and the high-fanout nets on those paths are split below instead.
+set skew_removed 0
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_skew_* [$inst getName]]} {
+    etu_buffer_remove $inst
+    incr skew_removed
+  }
+}
+puts "eco: $skew_removed useful-skew buffers removed ahead of the barrier's clock gate"
+
+# high-fanout nets on setup paths under the margin
+# The repair below does not buffer a net such as that of place6872 (63 loads
+# in about 19 by 12 um on the local_out_ready paths), whose wire alone takes
+# some 70 ps. A buffer driving more than 32 loads whose output has less setup
+# slack at SS than the ECO's margin has its loads split, by halving the
+# longer side of their box until each part has at most 16, and each part is
+# driven by a BUFx6f at its loads' centre; the parts' buffers load the
+# original net, and the legalisation below places them.
+proc eco_split_parts {loads} {
+  if {[llength $loads] <= 16} {
+    return [list $loads]
+  }
+  set xs [lmap it $loads {lindex [$it getAvgXY] 1}]
+  set ys [lmap it $loads {lindex [$it getAvgXY] 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach it $loads x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $it]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [eco_split_parts [lrange $sorted 0 [expr {$half - 1}]]] [eco_split_parts [lrange $sorted $half end]]]
+}
+
+proc eco_split_net {net master} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach it [$net getITerms] {
+    if {[$it isInputSignal]} {
+      lappend loads $it
+    }
+  }
+  set parts [eco_split_parts $loads]
+  foreach part $parts {
+    set name eco_split_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    set xs {}
+    set ys {}
+    foreach it $part {
+      lappend xs [lindex [$it getAvgXY] 1]
+      lappend ys [lindex [$it getAvgXY] 2]
+      $it disconnect
+      $it connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+  }
+  return [llength $parts]
+}
+
+sta::worst_slack_cmd max
+set split_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set split_nets 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set count 0
+  foreach it [$net getITerms] {
+    if {[$it isInputSignal]} { incr count }
+  }
+  if {$count <= 32} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+  if {![string is double -strict $slack] || $slack >= $::env(ETU_ECO_SETUP_MARGIN)} continue
+  set parts [eco_split_net $net $split_master]
+  puts [format "eco: %s drives %d loads at %.1f ps of setup, split into %d parts" [$inst getName] $count $slack $parts]
+  incr split_nets
+  incr split_buffers $parts
+}
+puts "eco: $split_nets high-fanout nets split, with $split_buffers buffers"
+
 # functional trees and port registers
 # Both are measured on the extraction and edited ahead of the repair, so that
 # the repair sees the clocks as they will be routed. An earlier ECO trimmed
