@@ -126,6 +126,11 @@ export ETU_ECO_FUNC_TARGET = 14
 export ETU_ECO_SHIFT_TARGET = 14
 export ETU_ECO_BALANCE_LIMIT = 18
 export ETU_ECO_PORT_TARGET = 27
+# Ahead of those swaps, setup at SS is raised towards this target in ps by
+# delaying the clocks of the worst endpoints (flow/eco_balance.tcl), so that
+# the port swaps, which move the mean that the port budgets count from, have
+# room above the floor.
+export ETU_ECO_SKEW_TARGET = 15
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(ETU_ROOT)/flow/final_pre.tcl

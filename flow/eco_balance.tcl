@@ -415,13 +415,15 @@ proc etu_balance_report {label} {
 # stems of the phase trees count, since each carries a quarter or more of
 # the port registers. Candidates are tried by the sum of their port
 # registers' distances before the latest, the largest first, each read on
-# the extraction at both corners, and kept only if they narrow the worst
-# distance from the mean and leave setup at SS at or above the floor and
-# hold at FF at or above the lower of its value before and the margin, the
+# the extraction at both corners. A swap stays only if it narrows the worst
+# distance from the mean; if setup at SS, read with the port budgets counted
+# again from the moved mean, stays at or above the floor; if hold at FF
+# stays at or above the lower of its value before and the margin and the
 # total negative hold slack at FF does not fall, so that no endpoint goes
-# under zero that was not, and no spread of the phase trees (func and shift,
-# SS and FF) ends above the larger of the balance limit and its value before
-# these swaps. The stage stops when the worst distance is within the target.
+# under zero that was not; and if no spread of the phase trees (func and
+# shift, SS and FF) ends above the larger of the balance limit and its value
+# before these swaps. The stage stops when the worst distance is within the
+# target.
 
 # port-register arrivals at both corners: {slow fast}, each a list of
 # {pin arrival_ps}
@@ -545,11 +547,20 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin lim
     lassign $candidate name base sum
     etu_balance_swap_cell $name $base R
     lassign [etu_port_worst [etu_port_arrivals $clock $patterns]] trial
-    set setup [sta::worst_slack -corner $slow_corner -max]
-    set hold [sta::worst_slack -corner $fast_corner -min]
-    set total [sta::total_negative_slack -corner $fast_corner -min]
-    set keep [expr {$trial < $worst && $setup >= $setup_floor && $hold >= $hold_floor && $total >= $hold_total - 1e-3}]
+    set keep 0
     set spreads {}
+    if {$trial < $worst} {
+      # The port budgets count from the mean, which the swap moves.
+      eco_port_budgets
+      set setup [sta::worst_slack -corner $slow_corner -max]
+      set hold [sta::worst_slack -corner $fast_corner -min]
+      set total [sta::total_negative_slack -corner $fast_corner -min]
+      set keep [expr {$setup >= $setup_floor && $hold >= $hold_floor && $total >= $hold_total - 1e-3}]
+      if {!$keep} {
+        eco_note [format "ports: %s to RVT: worst %.1f ps but setup %.1f ps, hold %.1f ps; undone" \
+          $name $trial $setup $hold]
+      }
+    }
     if {$keep} {
       etu_balance_clocks on
       set spreads [etu_balance_spreads [etu_balance_read "with $name in RVT"]]
@@ -573,9 +584,94 @@ proc etu_balance_port_swap {target_ps clock patterns setup_floor hold_margin lim
         eco_note [format "ports: %s to RVT: worst %.1f ps but trees %s ps; undone" $name $trial \
           [join [lmap spread $spreads {format %.1f $spread}] /]]
       }
+      if {$trial < $worst} {
+        eco_port_budgets
+      }
     }
   }
   sta::worst_slack_cmd max
   eco_note [format "ports: worst %.1f ps from the mean after %d swaps" $worst $swaps]
+  return $swaps
+}
+
+# Setup after the route, by capture-clock delays
+#
+# The ECO takes the barrier's useful skew out and splits the high-fanout
+# nets on the paths from local_out_ready to the edge registers, and after
+# its route those paths can still end short of setup at SS, with the edge
+# registers well before the port registers' mean. The capture clock of such
+# an endpoint is delayed without a wire change: a cell on its clock path, from the register up to and including
+# its first clock gate, takes its RVT twin. The worst endpoint at SS is
+# read in each round and its nearest untried cell is swapped; the swap
+# stays only if the worst setup slack at SS rises, with the port budgets
+# read again, hold at FF stays at or above the lower of its value before
+# and the margin, the total negative hold slack at FF does not fall, and
+# the port registers' worst distance from their mean does not grow. The
+# step stops at the target, or when the worst endpoint has no cell left.
+proc etu_setup_skew {target_ps clock patterns hold_margin} {
+  set slow_corner [lindex $::env(CORNERS) 0]
+  set fast_corner [lindex $::env(CORNERS) end]
+  set hold_floor [expr {min([sta::worst_slack -corner $fast_corner -min], $hold_margin)}]
+  set hold_total [sta::total_negative_slack -corner $fast_corner -min]
+  lassign [etu_port_worst [etu_port_arrivals $clock $patterns]] ports
+  set setup [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
+  eco_note [format "setup skew: setup %.1f ps at SS, target %.1f ps; ports %.1f ps" $setup $target_ps $ports]
+  set tried [dict create]
+  set swaps 0
+  for {set round 1} {$round <= 60 && $setup < $target_ps} {incr round} {
+    set ends [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 1 -endpoint_path_count 1 \
+                -sort_by_slack]
+    if {[llength $ends] == 0} {
+      error "eco_balance: no setup path at $slow_corner"
+    }
+    set end_name [get_full_name [get_property [lindex $ends 0] endpoint]]
+    # An output port is no register pin.
+    set end_pins [get_pins -quiet $end_name]
+    set clock_pins {}
+    if {[llength $end_pins]} {
+      set clock_pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end_pins] -filter "is_register_clock == 1"]
+    }
+    if {[llength $clock_pins] == 0} {
+      eco_note "setup skew: $end_name has no register clock pin; stop"
+      break
+    }
+    set cell ""
+    foreach inst [etu_clock_drivers [lindex $clock_pins 0]] {
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      if {![dict exists $tried $name] && [regexp {^(.*)_ASAP7_75t_L$} $master -> base]
+          && [llength [get_lib_cells -quiet */${base}_ASAP7_75t_R]]} {
+        set cell $name
+        break
+      }
+      if {[string match ICG* $master]} break
+    }
+    if {$cell eq ""} {
+      eco_note [format "setup skew: %s at %.1f ps has no cell left on its clock path; stop" $end_name $setup]
+      break
+    }
+    dict set tried $cell 1
+    etu_balance_swap_cell $cell $base R
+    eco_port_budgets
+    set trial [eco_number [sta::worst_slack -corner $slow_corner -max] "setup slack"]
+    set hold [sta::worst_slack -corner $fast_corner -min]
+    set total [sta::total_negative_slack -corner $fast_corner -min]
+    lassign [etu_port_worst [etu_port_arrivals $clock $patterns]] trial_ports
+    if {$trial > $setup && $hold >= $hold_floor && $total >= $hold_total - 1e-3 && $trial_ports <= $ports + 1e-3} {
+      eco_note [format "setup skew: %s to RVT for %s: setup %.1f to %.1f ps, hold %.1f ps, ports %.1f ps" \
+        $cell $end_name $setup $trial $hold $trial_ports]
+      set setup $trial
+      set hold_total $total
+      set ports $trial_ports
+      incr swaps
+    } else {
+      etu_balance_swap_cell $cell $base L
+      eco_port_budgets
+      eco_note [format "setup skew: %s to RVT for %s read setup %.1f ps, hold %.1f ps, ports %.1f ps; undone" \
+        $cell $end_name $trial $hold $trial_ports]
+    }
+  }
+  sta::worst_slack_cmd max
+  eco_note [format "setup skew: setup %.1f ps at SS after %d swaps" $setup $swaps]
   return $swaps
 }

@@ -21,13 +21,22 @@ source $::env(ETU_ROOT)/flow/eco_common.tcl
 source $::env(ETU_ROOT)/flow/eco_swap.tcl
 eco_swap_session eco_hold 5_4_route.odb 5_4_route.sdc 5_5_eco_hold.rpt
 
+source $::env(ETU_ROOT)/flow/eco_clocks.tcl
+source $::env(ETU_ROOT)/flow/eco_balance.tcl
+
+# setup by capture-clock delays (flow/eco_balance.tcl)
+# The floor of the later swaps is then the lower of setup at SS after this
+# step and ETU_ECO_SWAP_SETUP_FLOOR.
+eco_note "[etu_setup_skew $::env(ETU_ECO_SKEW_TARGET) clk_core {link* local_* cfg_*} $::eco_margin] capture-clock cells swapped to RVT for setup"
+set ::eco_floor [expr { min([eco_number [sta::worst_slack -corner $::eco_slow -max] "$::eco_slow setup slack"],
+                            [eco_number $::env(ETU_ECO_SWAP_SETUP_FLOOR) "the setup floor"]) }]
+eco_note [format "setup floor %.1f ps at %s" $::eco_floor $::eco_slow]
+
 # clock trees (flow/eco_balance.tcl)
 # Delaying a tree moves setup and hold between trees and at the ports, whose
 # budgets count from the clock's mean arrival and are read again. The swaps
 # stay only if setup at SS stays at or above the floor; hold is mended by
 # the register swaps below and by the trim stage.
-source $::env(ETU_ROOT)/flow/eco_clocks.tcl
-source $::env(ETU_ROOT)/flow/eco_balance.tcl
 eco_note "[etu_balance_swap $::env(ETU_ECO_FUNC_TARGET) $::env(ETU_ECO_SHIFT_TARGET) $::env(ETU_ECO_BALANCE_LIMIT) $::eco_floor] clock-tree cells swapped to RVT"
 
 set swaps 0
@@ -87,6 +96,10 @@ eco_note "$swaps registers swapped to RVT"
 
 # port registers (flow/eco_balance.tcl)
 eco_note "[etu_balance_port_swap $::env(ETU_ECO_PORT_TARGET) clk_core {link* local_* cfg_*} $::eco_floor $::eco_margin $::env(ETU_ECO_BALANCE_LIMIT)] port-register tree buffers swapped to RVT"
+# The port swaps move the phase trees, and a second choice of tree swaps
+# reads them as they then stand.
+eco_note "[etu_balance_swap $::env(ETU_ECO_FUNC_TARGET) $::env(ETU_ECO_SHIFT_TARGET) $::env(ETU_ECO_BALANCE_LIMIT) $::eco_floor] clock-tree cells swapped to RVT after the port swaps"
+etu_port_report "after the hold stage" clk_core {link* local_* cfg_*}
 etu_balance_report "after the port swaps"
 close $::eco_log
 
