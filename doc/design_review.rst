@@ -14,11 +14,12 @@ f2e2bdb, built the same final netlist and gave the same sign-off and
 project-check figures, and ran the same simulations of that netlist
 (runs/release.rst).
 
-Run ``hold-732b65a``, the layout of the head of main (runs/eco_balance.rst),
+Run ``hold-1b97918``, the layout of the head of main (runs/eco_balance.rst),
 signs off and meets the project's balance of the phase trees (functional
-trees within 15.4 ps, shift trees within 19.8 ps), but its port registers
-lie up to 37.2 ps from their mean against 30 ps, as release 1.0's did
-(39.4 ps), so ``make clock-balance`` fails on both.
+trees within 16.3 ps, shift trees within 19.1 ps) and of clk_cfg's and
+clk_core's port registers (within 27.0 ps of their mean against 30 ps);
+release 1.0's port registers lie up to 39.4 ps from their mean, so
+``make clock-balance`` fails on that release.
 
 .. list-table::
    :header-rows: 1

@@ -135,13 +135,14 @@ one cycle later at both ends, and the phase groups hold 3,428, 3,235,
 (runs/release.rst), failed sign-off's static drop on VDD (2.47% against
 2.4%) and clock-pin slew (131.2 ps at TT against 60 ps) and the project's
 clock balance. The ECO of the head of main, run on that layout's base route
-as run ``eco-3ee8794`` (runs/eco_balance.rst), mends the drop (2.20%) and
-the slew (44.7 ps). On that ECO's route, the hold stage of commit 732b65a,
-which balances the clock trees of both modes at both corners by threshold
-swaps, and the trim stage after it give run ``hold-732b65a``: SIGNOFF PASS,
-setup +1.2 ps at SS and hold +1.3 ps at FF, the functional trees within
-15.4 ps and the shift trees within 19.8 ps. The layout misses the port
-registers' target (37.2 ps against 30 ps), which ``signoff/pending`` lists. No tag names a
+as run ``eco-7794d81`` (runs/eco_balance.rst), mends the drop (2.20%) and
+the slew (44.3 ps). On that ECO's route, the hold and trim stages of the
+head of main give run ``hold-1b97918``: SIGNOFF PASS, setup +0.7 ps at SS
+and hold +3.1 ps at FF, the functional trees within 16.3 ps, the shift
+trees within 19.1 ps and clk_core's port registers within 27.0 ps of their
+mean, so every project check passes and ``signoff/pending`` is empty. That
+layout was built in a clone, stage by stage, and not from a clean
+checkout. No tag names a
 layout of the head of main, so release 1.0 stays commit f2e2bdb. The earlier layouts of the
 head of main, runs ``release-6c40210`` and ``eco-486c297``
 (runs/eco_port.rst), were of the RTL before the repair.

@@ -8,7 +8,8 @@ the project's clock-balance check (functional trees 31.8 ps apart at SS,
 shift trees 27.1 ps apart at FF, against 20 ps; clk_core's port registers
 up to 42.6 ps from their mean, against 30 ps). This record gives what was
 read on that layout, the ECO changes made for each item, the three ECO runs
-stopped before their route ended, and run ``eco-3ee8794``.
+stopped before their route ended, run ``eco-3ee8794``, and the runs after
+it up to run ``hold-1b97918``, whose layout passes every item.
 
 What the layout showed
 ----------------------
@@ -374,7 +375,7 @@ this layout in the same clone at commit 6116b4a, and every planted case
 failed as expected. The release verdict was not run, since the clock
 balance is open, and no tag names the layout.
 
-What stays open: the port registers. On both routes read this session the
+What stayed open after that run: the port registers. On both routes read then the
 late end was set by registers whose clock cannot be made earlier without a
 wire change (the LVT cells are the fastest that the flow loads). The
 barrier's edge registers need the delay for setup until the 63-load net of
@@ -389,3 +390,115 @@ driven by a BUFx6f at its centre: it split the nets of ``place7140``
 ``load_slew15290`` (49 loads, -15.0 ps) with 13 buffers, and after the
 repair read ``edge_record_reg[33]`` at +32.0 ps on placement estimates of
 the new nets. It was not routed.
+
+Run eco-7794d81
+---------------
+
+Commit 7794d81 took the barrier's useful skew out in the ECO again and
+split, ahead of the repair, each buffer's net of more than 32 loads whose
+output has less setup slack at SS than the ECO's margin into parts of at
+most 16 loads, each driven by a BUFx6f at its loads' centre. Run
+``eco-7794d81`` is ``make gds FLOW_THREADS=14`` in the clone of run
+``release-3d6b8cb`` moved to commit 7794d81, the base stages up to date,
+from 11:22 UTC; the ECO's detailed route took 106 min (32.2 GB at its
+peak). The ECO split the nets of ``place7140`` (65 loads), ``place6872``
+(63) and ``load_slew15290`` (49) with 13 buffers, and its repair read
+setup +10.6 ps and hold +3.3 ps on extraction and estimates. After the
+route its own extraction read:
+
+- setup at SS -6.1 ps (TNS -61.3 ps, 21 endpoints); the hold stage, which
+  reads the port budgets again, -13.7 ps, from ``local_out_ready`` to
+  ``u_barrier.edge_step_reg[29]``, through the 31-load net of
+  ``place6885`` (63.9 ps of cell and 19.6 ps of wire), which the split
+  left alone, with the edge registers' clock about 25 ps before the port
+  registers' mean now that the delay is out;
+- hold at FF -16.2 ps (six endpoints);
+- port registers at -24.6 to +40.4 ps from their mean at SS, the latest
+  ``u_local_in``'s lane counters on ``clknet_4_15_0_clk_group2_regs``,
+  where the repair had read +31.3 ps on estimates.
+
+The hold stage of commit cf05835, which ran on in that make, took the
+port registers to 27.0 ps with 15 swaps, but read setup without counting
+the port budgets again from the moved mean, and left the shift trees
+21.3 ps apart at FF. Commit a5d6d91 took the ECO's edits back; commit
+bc06671 made them again once the hold stage could mend the edge paths'
+setup without a new route, as follows.
+
+Run hold-1b97918
+----------------
+
+The stages after the ECO's route now:
+
+- delay the clocks of the worst setup endpoints at SS (commit e369ac3,
+  ``etu_setup_skew`` in ``flow/eco_balance.tcl``): each round swaps to RVT
+  the nearest untried cell on the worst endpoint's clock path, up to its
+  first clock gate, and keeps it if setup rises, hold at FF and its total
+  negative slack hold, and the port spread does not grow, towards
+  ``ETU_ECO_SKEW_TARGET`` (15 ps); the later swaps then keep setup at or
+  above 2 ps;
+- read the port budgets again in the port swaps after each swap that
+  narrows the port registers, and offer every tree buffer whose port
+  registers all lie 8 ps or more before the latest, the stems of the phase
+  trees among them (commits cf05835 and e369ac3);
+- choose tree swaps a second time after the port swaps;
+- in the trim stage, mend hold paths within the margin at SS after those
+  at FF (commit 1b97918).
+
+Run ``hold-1b97918`` is the layout built from these stages on the ECO
+route of run ``eco-7794d81``, in the same clone: the hold stage by the
+commands of its make recipe on 8 threads from 14:13 to 15:25 UTC, with the
+scripts of commit e369ac3 (they differed from it only in comments), then
+the trim, finish and GDS stages of commit 1b97918 from 15:28 to 15:36 UTC
+on 14 threads (a first finish run, which a stopped earlier run disturbed,
+was deleted and run again), then ``make signoff SIGNOFF_FLOW= FLOW_THREADS=8
+SIGNOFF_THREADS=10`` at commit 1b97918 from 15:36 UTC. The ECO stage of
+this layout ran at commit 7794d81, whose ECO scripts equal those of commit
+1b97918; no rebuild from a clean checkout of commit 1b97918 was made.
+
+The hold stage (``5_5_eco_hold.log``):
+
+- Setup: eight cells on the clock paths of ``edge_step_reg[29]``,
+  ``[15]`` and ``[1]`` (the three leaf buffers below
+  ``clkbuf_2_1_0_u_barrier.clock_older`` and five ``clkdelay_leaf``
+  buffers) took setup at SS from -13.7 to +9.3 ps. The three cells above
+  them were undone, since they put edge registers 42.2 to 45.4 ps after
+  the port registers' mean.
+- Trees: 14 swaps brought them from 16.9/9.9 ps (functional) and
+  41.2/34.1 ps (shift) at SS/FF to 19.7/13.7 and 10.5/19.1 ps; 12
+  launching registers took RVT for hold.
+- Ports: 18 tree buffers took the port registers from 36.1 to 27.0 ps
+  from their mean at SS, with setup at 2.1 ps or more; the second tree
+  choice found no swap that lowers its cost. At the end the port registers
+  lay from -25.1 ps (``u_local_in.lane_link_reg``) to +27.0 ps (the lane
+  counters) about a mean of 540.7 ps, and the trees within 16.3/13.3 ps
+  (functional) and 14.0/19.1 ps (shift).
+- The trim stage swapped 17 cells: 16 at FF and, at SS, the launching
+  register of the SI path of ``gen_link[6].u_link.u_ingress.flit_reg[23]``
+  (-0.1 to +23.8 ps). It read setup +2.8 ps at SS and hold +3.3 ps at SS
+  and +3.1 ps at FF.
+
+Results (``runs/signoff_hold-1b97918.txt``, ``runs/paths_hold-1b97918.txt``,
+``runs/clock_tree_hold-1b97918.txt``, ``runs/ir_hold-1b97918.txt``,
+``runs/hold_hold-1b97918.txt``, the record in ``runs/signoff.csv``):
+
+- Sign-off: SIGNOFF PASS, 27 groups passing. Setup at SS +0.7 ps (from
+  ``local_out_ready`` to ``u_barrier.edge_step_reg[29]``; the flow read
+  +2.8 ps), at TT +123.5 ps, at FF +188.1 ps; hold at FF +3.1 ps, at TT
+  +4.8 ps, at SS +3.3 ps; shift setup +137.7 ps at SS and hold +3.1 ps at
+  FF; drop 2.20% on VDD (15.4 mV, at the frame buffer of link 0) and 1.93%
+  on VSS; clock-pin slew 44.3 ps at TT; sign-off's port skew of clk_core
+  28.3 ps at SS against its 50 ps.
+- The project's checks all pass: ``make clock-balance`` reads the
+  functional trees 16.3 ps apart at SS and 13.3 ps at FF, the shift trees
+  14.0 and 19.1 ps, and clk_core's port registers within 27.0 ps of their
+  mean at SS (``u_local_in.gen_lane[1].u_lane.odd_count[1]``) and 22.1 ps
+  at FF; hold buffers 7.94%, IR 1.34% (func) and 1.26% (shift) at 1.25
+  times, 0% SLVT, capture-mode timing +186.1 ps.
+- The scan, capture, BIST and four-state simulations and the hand-off
+  views ran on this layout's final netlist inside the same run and pass.
+
+The margins are thin: setup at SS +0.7 ps, the shift trees at FF 0.9 ps
+within the 20 ps, hold buffers 0.06 points under 8%, and the port
+registers 3.0 ps within 30 ps. ``make gatesim-selftest`` and ``make
+views-selftest`` were not run on this layout. The layout was not rebuilt
+from a clean checkout, so no release tag names it.

@@ -222,6 +222,26 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc, lvs and ir pass
      - 10,210.0
      - 65,941
+   * - ``eco-7794d81``
+     - 12
+     - the ECO of commit 7794d81 (useful skew taken out, high-fanout nets split) on the base route of ``release-3d6b8cb``, ``make gds`` on 14 threads; not signed off
+     - -6.1 (the ECO's own extraction; -13.7 with the port budgets read again)
+     - -61.3
+     - -16.2 (FF, the ECO's own extraction)
+     - not printed (incremental)
+     - 0 (router)
+     - not read
+     - not read
+   * - ``hold-1b97918``
+     - 12
+     - the hold stage of commit e369ac3 and the trim, finish and GDS stages of commit 1b97918 on the ECO route of ``eco-7794d81``, then ``make signoff SIGNOFF_FLOW=`` at commit 1b97918
+     - +0.7
+     - 0
+     - +3.1 (FF); +4.8 (TT); +3.3 (SS)
+     - as ``eco-7794d81`` (no wire changed)
+     - 0 (router); sign-off routing, drc, lvs and ir pass
+     - 10,211.5
+     - 65,962 (the final DEF without fill, decap and tap cells)
 
 Records
 -------
@@ -263,7 +283,11 @@ Records
   mends its hold misses by threshold swaps; ``eco-4a0429f``, the ECO
   without the barrier's useful skew, and ``hold-732b65a``, the hold stage
   that balances the clock trees of both modes, on the ECO route of
-  ``eco-3ee8794`` (``runs/eco_balance.rst``).
+  ``eco-3ee8794``; ``eco-7794d81``, the ECO without the useful skew and
+  with high-fanout nets split, and ``hold-1b97918``, the hold stage that
+  delays the clocks of the worst setup endpoints and moves the port
+  registers' mean, on its route, which passes every project check
+  (``runs/eco_balance.rst``).
 * ``release-6c40210`` and ``eco-486c297``: the ECO's branch split for the
   late port registers, from a clean checkout, and the threshold swaps of
   the hold stage that bring them within the specification's 30 ps

@@ -11,10 +11,9 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Routed ETU at 12 design clocks, run eco-3ee8794, whose outlines and wires run hold-732b65a keeps (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
+![Routed ETU at 12 design clocks, run hold-1b97918 on the ECO route of run eco-7794d81 (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and misses the project's
-port-register target.** Commits
+**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and passes every project check.** Commits
 db547d2 and 3d6b8cb mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
 met the release of its own target in the same cycle was armed and never
 took effect; it is now refused with `enable_passed`. `link_in_reset` rose a
@@ -27,21 +26,24 @@ quarter within 5%.
 The first layout of that RTL, run `release-3d6b8cb` (`make signoff` from a
 clean checkout of commit 3d6b8cb, runs/release.rst), failed sign-off's
 static drop on VDD (2.47% against 2.4%) and clock-pin slew (131.2 ps at TT
-against 60 ps) and the project's clock balance. The ECO of commit 3ee8794,
-run on that layout's base route as run `eco-3ee8794`, mends the drop
-(2.20%) and the slew (44.7 ps). After its route, the hold stage of commit
-732b65a chooses threshold swaps of clock-tree cells for both modes and both
-corners together, and the trim stage mends the last hold paths; run
-`hold-732b65a` built both on that ECO's route and signs off: SIGNOFF PASS
-with 27 groups passing (runs/signoff_hold-732b65a.txt, runs/eco_balance.rst,
-which also says how that route was taken back from run `eco-3ee8794`'s
-final stages). The functional trees are within 15.4 ps and the shift trees
-within 19.8 ps at SS and FF, against 20 ps. The project's clock-balance
-check still fails on clk_core's port registers, 37.2 ps from their mean
-against 30 ps (the barrier's edge registers, which the clock-tree step
-delays for setup from `local_out_ready`), which is open in
-`signoff/pending`, and no release tag names this layout. Run `eco-4a0429f`
-took that delay out in the ECO and missed setup by 31.2 ps after its route.
+against 60 ps) and the project's clock balance. The ECO of commit 7794d81,
+run on that layout's base route as run `eco-7794d81`, mends the drop
+(2.20%) and the slew (44.3 ps) as the ECO of commit 3ee8794 did, takes the
+barrier's useful skew out and splits high-fanout nets on its setup paths.
+After its route, the hold stage delays the clocks of the worst setup
+endpoints, chooses threshold swaps of clock-tree cells for both modes and
+both corners together and then for the port registers, and the trim stage
+mends the last hold paths at FF and SS. Run `hold-1b97918`, built from
+these stages on that ECO's route, signs off: SIGNOFF PASS with 27 groups
+passing (runs/signoff_hold-1b97918.txt, runs/eco_balance.rst), and every
+project check passes, the clock balance among them: the functional trees
+within 16.3 ps and the shift trees within 19.1 ps at SS and FF, against
+20 ps, and clk_core's port registers within 27.0 ps of their mean, against
+30 ps. The stages of this layout ran in a clone at commits 7794d81 (the
+ECO, whose scripts equal those of the head), e369ac3 (the hold stage, which
+differs from the head only in comments) and 1b97918 (trim, finish, GDS and
+sign-off); it was not rebuilt from a clean checkout, and no release tag
+names it.
 
 **Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
 doc/release.rst) stays the release. It signs off, misses the port-register
@@ -49,23 +51,23 @@ target at 39.4 ps and has the three faults above.
 
 ## Targets and results
 
-The figures come from run `hold-732b65a` (sign-off excerpt in
-`runs/signoff_hold-732b65a.txt`, record in `runs/signoff.csv`, worst paths
-in `runs/paths_hold-732b65a.txt`, clock trees in
-`runs/clock_tree_hold-732b65a.txt`, IR in `runs/ir_hold-732b65a.txt`, the
-swap stages in `runs/hold_hold-732b65a.txt`), unless the row names another
+The figures come from run `hold-1b97918` (sign-off excerpt in
+`runs/signoff_hold-1b97918.txt`, record in `runs/signoff.csv`, worst paths
+in `runs/paths_hold-1b97918.txt`, clock trees in
+`runs/clock_tree_hold-1b97918.txt`, IR in `runs/ir_hold-1b97918.txt`, the
+swap stages in `runs/hold_hold-1b97918.txt`), unless the row names another
 run. The bench, coverage and mutant figures are the sign-off command's in
-that run, on commit 6116b4a.
+that run, on commit 1b97918.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +1.2 ps (local_out_ready to u_barrier.edge_record_reg[33]); TT +113.0 ps, FF +172.2 ps | sign-off timing (runs/paths_hold-732b65a.txt) | met |
-| hold, func | slack 0 or more | FF +1.3 ps (u_schedule.head_data[36] to the SI pin of u_schedule.u_bank1.fail_reg), TT +5.6 ps, SS +5.0 ps | sign-off timing | met |
-| setup and hold, shift | slack 0 or more | setup +157.2 ps at SS; hold +1.3 ps at FF, +5.0 ps at SS | sign-off timing | met |
+| setup at SS, func, 5% OCV | slack 0 or more | +0.7 ps (local_out_ready to u_barrier.edge_step_reg[29]); TT +123.5 ps, FF +188.1 ps | sign-off timing (runs/paths_hold-1b97918.txt) | met |
+| hold, func | slack 0 or more | FF +3.1 ps (to the SI pin of u_local_out.gen_lane[1].u_queue.entry_0[38]), TT +4.8 ps, SS +3.3 ps | sign-off timing | met |
+| setup and hold, shift | slack 0 or more | setup +137.7 ps at SS; hold +3.1 ps at FF, +3.3 ps at SS | sign-off timing | met |
 | slew and capacitance | 320 ps, Liberty caps | the electrical group passes, 13 of 13 items | sign-off electrical | met |
-| clock-pin slew | at most 60 ps at TT | 44.7 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
+| clock-pin slew | at most 60 ps at TT | 44.3 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
 | routing, DRC, LVS | no marker beyond a stock block's | routing 6 of 6, drc 3 of 3 and lvs 7 of 7 items pass; 0 router violations | sign-off routing, drc, lvs | met |
-| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.20% (15.4 mV, at the frame buffer of link 0), VSS 1.94%; 2.47% in run release-3d6b8cb | sign-off ir | met |
+| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.20% (15.4 mV, at the frame buffer of link 0), VSS 1.93%; 2.47% in run release-3d6b8cb | sign-off ir | met |
 | static IR drop, func | 3% at 1.25 times | VDD 1.32%, VSS 1.34% (runs/ir_func_map.png is of release 1.0) | `make ir-func` | met, estimate |
 | static IR drop, shift | 3% at 1.25 times | VDD 1.12%, VSS 1.26% | `make ir-shift` | met, estimate |
 | utilization at the floorplan | 52% | 51.87% | `make flow-check` | met |
@@ -75,10 +77,10 @@ that run, on commit 6116b4a.
 | scan chains | within 5% | 16 chains of 842 and 843 flops | `make flow-check` | met |
 | capture, BIST, four-state, final netlist | as the reference | capture 13,487 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,974 bits | `make scan-sim` | met |
-| capture-mode timing | gate enables met | +186.4 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 15.4 ps at SS, 10.9 ps at FF; shift 12.6 ps at SS, 19.8 ps at FF (22.2 ps at FF in run trim-2f76353, 27.1 ps in run release-3d6b8cb) | `make clock-balance` | met |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 37.2 ps at SS (u_barrier.edge_record_reg[11]), 22.6 ps at FF; sign-off's port skew 36.3 ps | `make clock-balance`, sign-off clocks | missed (sign-off's 50 ps met), in `signoff/pending` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_hold-732b65a.txt) | `signoff run` | met |
+| capture-mode timing | gate enables met | +186.1 ps | `make capture-timing` | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 16.3 ps at SS, 13.3 ps at FF; shift 14.0 ps at SS, 19.1 ps at FF (27.1 ps in run release-3d6b8cb) | `make clock-balance` | met |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 27.0 ps at SS (u_local_in.gen_lane[1].u_lane.odd_count[1]), 22.1 ps at FF; sign-off's port skew 28.3 ps; 37.2 ps in run hold-732b65a, 39.4 ps in release 1.0 | `make clock-balance`, sign-off clocks | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_hold-1b97918.txt) | `signoff run` | met |
 | release verdict | SIGNOFF PASS, nothing open | not run on this layout, since the clock balance is open | `signoff run --release` | not run |
 | global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
 | setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
@@ -89,15 +91,15 @@ that run, on commit 6116b4a.
 | bench runs | all pass | 12 of 12 | sign-off bench | met |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off coverage | met |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (the last proved equivalent) | sign-off mutants | met |
-| die area and instances | at most 25,000 um2; about 49,000 synthesized | 24,996.2 um2; 49,189 logic cells synthesized, 65,941 placed cells; the size and goals groups pass | sign-off size and goals | met |
+| die area and instances | at most 25,000 um2; about 49,000 synthesized | 24,996.2 um2; 49,189 logic cells synthesized, 65,962 placed cells (the final DEF's components without fill, decap and tap cells); the size and goals groups pass | sign-off size and goals | met |
 
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `hold-732b65a`, and the hand-off views were built from it and checked
+run `hold-1b97918`, and the hand-off views were built from it and checked
 (`make views-check`), inside that run. `make gatesim-selftest` and `make
-views-selftest` ran on this layout afterwards in the same clone at commit
-6116b4a: every planted case failed as expected.
+views-selftest` last ran on the layout of run `hold-732b65a`, not on this
+one.
 
 ## Status
 
@@ -107,25 +109,22 @@ passing runs, a check of the link pins in every cycle, eight planted cases,
 100% line and branch coverage and 30 of 30 mutants caught; constraints by
 mode; the flow from synthesis to GDS with scan insertion, phase groups by
 flop count, clock trees balanced from their muxes, routing, fill, a
-scripted ECO stage, a hold stage after its route that balances the clock
-trees of both modes by threshold swaps and a trim stage after it; the
-functional and shift trees within 20 ps; sign-off in func and shift; the hold-buffer share, IR drop in both modes with maps; the scan,
+scripted ECO stage, a hold stage after its route that delays the clocks of
+the worst setup endpoints and balances the clock trees of both modes and
+the port registers by threshold swaps, and a trim stage after it; the
+functional and shift trees within 20 ps and the port registers within
+30 ps; sign-off in func and shift; the hold-buffer share, IR drop in both modes with maps; the scan,
 capture, BIST and four-state simulations of the final netlist; the hand-off
 views; release 1.0.
 
-Open: clk_core's port registers, 37.2 ps from their mean against 30 ps on
-the layout of run `hold-732b65a` (the barrier's edge registers, which the
-clock-tree step delays for setup from `local_out_ready`; `signoff/pending`,
-runs/eco_balance.rst). Taking the delay out in the ECO (run `eco-4a0429f`)
-missed setup by 31.2 ps, since the ECO's repair left the 63-load net on that
-path unbuffered. That layout's ECO stage was not rebuilt at commit 732b65a:
-its route was taken back from run `eco-3ee8794`'s final stages by undoing
-their threshold swaps (runs/eco_balance.rst), and a rebuild from a clean
-checkout was not made. The shift trees meet the 20 ps at FF by 0.2 ps, and
-setup at SS by 1.2 ps. No release verdict and no new tag exist for this
-layout. The shift IR checks average over the shift cycle, so the peak
-current of one shift edge is not measured. The two-chip cases of the enable
-and BIST faults were not simulated, since the bench models one chip.
+Open: nothing in `signoff/pending`. The layout of run `hold-1b97918` was
+not rebuilt from a clean checkout (its stages ran in a clone at the commits
+named above), so no release tag names it. Its margins are thin: setup at
+SS +0.7 ps, the shift trees at FF 0.9 ps within 20 ps, the port registers
+3.0 ps within 30 ps, and the hold buffers 0.06 points under 8%. The shift
+IR checks average over the shift cycle, so the peak current of one shift
+edge is not measured. The two-chip cases of the enable and BIST faults
+were not simulated, since the bench models one chip.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. Changes after the freeze are
@@ -162,7 +161,8 @@ elsewhere. Each flow stage is redone when the content of its inputs changes.
 Detailed routing took 1 h 47 min and 30.4 GB on 14 threads in run
 `release-3d6b8cb`, whose flow took 225 minutes; the ECO's route took 2 h
 04 min and 32.7 GB in run `eco-3ee8794` and 1 h 47 min in run
-`eco-4a0429f`; the hold stage took 14 minutes in run `hold-732b65a`. `make
+`eco-4a0429f` and 1 h 46 min in run `eco-7794d81`; the hold stage took 72
+minutes on 8 threads in run `hold-1b97918`. `make
 signoff SIGNOFF_FLOW=` signs off the layout as built, without asking
 whether the flow's inputs changed.
 
