@@ -1,6 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Hold after the ECO's route, by threshold swaps
+# Setup, clock balance and hold after the ECO's route, by threshold swaps
+#
+# In order: capture-clock delays for the worst setup endpoints, the phase
+# trees of both modes, the launching registers of hold paths, the port
+# registers' mean, and the phase trees again (flow/eco_balance.tcl for all
+# but the hold swaps). Every swap changes an LVT cell to its RVT twin, so no
+# wire changes.
 #
 # The ECO's route lays every wire again after its repair, and the skews that
 # the repair read move with them: in run release-9cc91f3 two SI paths ended

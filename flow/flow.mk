@@ -104,9 +104,10 @@ route: grt
 # process of its own ahead of it (flow/eco_extract.tcl). Two stages of
 # threshold swaps follow, each reading the result of the one before and
 # writing its own, so that each runs again alone when its scripts change:
-# clock trees and launching registers for hold (flow/eco_hold.tcl, writes
-# 5_5_hold.odb), then the cells of the worst hold paths (flow/eco_trim.tcl,
-# writes 5_route.odb, which the finish reads).
+# capture clocks for setup, clock trees, launching registers for hold and
+# the port registers' mean (flow/eco_hold.tcl, writes 5_5_hold.odb), then
+# the cells of the worst hold paths at FF and SS (flow/eco_trim.tcl, writes
+# 5_route.odb, which the finish reads).
 eco: route
 	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),eco,route,$(FLOW_ECO_RESULTS)/5_4_route.odb,\
 	  $(FLOW_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ETU_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
