@@ -500,5 +500,6 @@ Results (``runs/signoff_hold-1b97918.txt``, ``runs/paths_hold-1b97918.txt``,
 The margins are thin: setup at SS +0.7 ps, the shift trees at FF 0.9 ps
 within the 20 ps, hold buffers 0.06 points under 8%, and the port
 registers 3.0 ps within 30 ps. ``make gatesim-selftest`` and ``make
-views-selftest`` were not run on this layout. The layout was not rebuilt
+views-selftest`` ran afterwards on this layout in the same clone at commit
+a73130b, and every planted case failed as expected. The layout was not rebuilt
 from a clean checkout, so no release tag names it.

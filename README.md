@@ -98,8 +98,9 @@ specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
 run `hold-1b97918`, and the hand-off views were built from it and checked
 (`make views-check`), inside that run. `make gatesim-selftest` and `make
-views-selftest` last ran on the layout of run `hold-732b65a`, not on this
-one.
+views-selftest` ran on this layout afterwards in the same clone at commit
+a73130b (which changes only `signoff/pending` and `runs/signoff.csv`):
+every planted case failed as expected.
 
 ## Status
 
