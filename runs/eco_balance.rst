@@ -501,5 +501,8 @@ The margins are thin: setup at SS +0.7 ps, the shift trees at FF 0.9 ps
 within the 20 ps, hold buffers 0.06 points under 8%, and the port
 registers 3.0 ps within 30 ps. ``make gatesim-selftest`` and ``make
 views-selftest`` ran afterwards on this layout in the same clone at commit
-a73130b, and every planted case failed as expected. The layout was not rebuilt
-from a clean checkout, so no release tag names it.
+a73130b, and every planted case failed as expected. ``signoff run
+signoff/etu.toml -j 6 --release`` then ran on the layout as built in the
+same clone at commit a73130b, from 15:58 to 16:20 UTC: SIGNOFF PASS, 28
+groups passing (``runs/release_verdict_hold-1b97918.txt``). The layout was
+not rebuilt from a clean checkout, so no release tag names it.

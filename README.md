@@ -42,8 +42,9 @@ within 16.3 ps and the shift trees within 19.1 ps at SS and FF, against
 30 ps. The stages of this layout ran in a clone at commits 7794d81 (the
 ECO, whose scripts equal those of the head), e369ac3 (the hold stage, which
 differs from the head only in comments) and 1b97918 (trim, finish, GDS and
-sign-off); it was not rebuilt from a clean checkout, and no release tag
-names it.
+sign-off); the release verdict (`signoff run signoff/etu.toml --release`)
+passes on it as built, but it was not rebuilt from a clean checkout, and
+no release tag names it.
 
 **Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
 doc/release.rst) stays the release. It signs off, misses the port-register
@@ -81,7 +82,7 @@ that run, on commit 1b97918.
 | phase trees and clk_cfg | within 20 ps in both modes | func 16.3 ps at SS, 13.3 ps at FF; shift 14.0 ps at SS, 19.1 ps at FF (27.1 ps in run release-3d6b8cb) | `make clock-balance` | met |
 | port registers | within 30 ps of the mean (sign-off: 50 ps) | 27.0 ps at SS (u_local_in.gen_lane[1].u_lane.odd_count[1]), 22.1 ps at FF; sign-off's port skew 28.3 ps; 37.2 ps in run hold-732b65a, 39.4 ps in release 1.0 | `make clock-balance`, sign-off clocks | met |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_hold-1b97918.txt) | `signoff run` | met |
-| release verdict | SIGNOFF PASS, nothing open | not run on this layout, since the clock balance is open | `signoff run --release` | not run |
+| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups, on this layout as built at commit a73130b (runs/release_verdict_hold-1b97918.txt); no release, since the layout was not rebuilt from a clean checkout | `signoff run --release` | met on the layout as built |
 | global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
 | setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
