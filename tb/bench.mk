@@ -42,13 +42,15 @@ bench: $(BENCH_RUNS:%=$(BENCH_DIR)/run.%.log)
 	done
 
 # planted RTL faults, the run that must find each and the start of its failure
-BENCH_CASES := bist_done_early bist_short ahead_kept egress_tail arm_release reset_pins barrier_refusal tag_jump
+BENCH_CASES := bist_done_early bist_short ahead_kept ahead_lost egress_tail arm_release reset_pins barrier_refusal tag_jump
 BENCH_CASE_RUN_bist_done_early := bist
 BENCH_CASE_EXPECT_bist_done_early := BENCH FAIL test_bist_done is high in 17 cycles of the BIST reset
 BENCH_CASE_RUN_bist_short := bist
 BENCH_CASE_EXPECT_bist_short := BENCH FAIL BIST holds link_in_reset for 3858 cycles
 BENCH_CASE_RUN_ahead_kept := workload
 BENCH_CASE_EXPECT_ahead_kept := BENCH FAIL local output moves
+BENCH_CASE_RUN_ahead_lost := enables
+BENCH_CASE_EXPECT_ahead_lost := BENCH FAIL lane 1 delivers .* of link 3 tag .*, expected .* of link 2 step
 BENCH_CASE_RUN_egress_tail := traffic
 BENCH_CASE_EXPECT_egress_tail := BENCH FAIL frame .* on link 0, the core sent
 BENCH_CASE_RUN_arm_release := arm_release

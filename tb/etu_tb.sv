@@ -442,6 +442,7 @@ module etu_tb;
   // partners
   bit        partner_started[LINKS];
   int        partner_start_on_token[LINKS];
+  int        partner_ahead_step[LINKS];
   int        partner_credit[LINKS];
   int        partner_owed[LINKS];
   int        partner_return_every[LINKS];
@@ -604,6 +605,7 @@ module etu_tb;
   function automatic void clear_partner(int k);
     partner_started[k] = 0;
     partner_start_on_token[k] = -1;
+    partner_ahead_step[k] = -1;
     partner_credit[k] = CREDITS;
     partner_owed[k] = 0;
     partner_rx_step[k] = -1;
@@ -692,6 +694,18 @@ module etu_tb;
     queue_flit(k, 1, {32'd0, 32'(step)}, TOKEN_GOOD, step);
   endfunction
 
+  // a partner whose chip released step T without a token of this chip, as it may when the link is
+  // enabled at T: it sends token T and its frames of step T at once, and later answers this chip's
+  // token T with token T+1 alone
+  function automatic void partner_start_ahead(int k, int step, int count);
+    partner_start(k, step);
+    partner_ahead_step[k] = step;
+    group_step[k].push_back(step);
+    group_count[k].push_back(0);
+    group_closed[k].push_back(0);
+    for (int i = 0; i < count; i++) queue_flit(k, 0, frame_data(k, step, i, 0), FRAME_KEPT, step);
+  endfunction
+
   function automatic int pattern_count(int k, int step, int salt);
     int unsigned hash;
     int even;
@@ -737,7 +751,7 @@ module etu_tb;
   function automatic void partner_respond(int k, int step);
     int count;
     partner_resp_step[k] = step;
-    if (active(k, step)) begin
+    if (active(k, step) && step != partner_ahead_step[k]) begin
       group_step[k].push_back(step);
       group_count[k].push_back(0);
       group_closed[k].push_back(0);
@@ -2016,6 +2030,28 @@ module etu_tb;
     clear_errors(1 << CONTROL_REFUSED);
     cfg_write(ENABLE_CONTROL, 2);
     clear_errors(1 << CONTROL_REFUSED);
+
+    // link 2 off, then on again at a target that its partner's chip releases first, since that chip waits
+    // for no token of this one before it. The partner sends token T and its frames of step T while this
+    // chip has not yet released T-4, so the lane of link 2 streams T-4 and T-3, whose tags are those of
+    // T and the step before it, with the link inactive and the frames in its buffer. Every frame must
+    // still arrive in step T.
+    target = edge_next + 4;
+    enable_change(target, 9'h1FB, 1);
+    wait_edge(target + 2);
+    cfg_expect(ENABLE_ACTIVE, 9'h1FB);
+    target = edge_next + 10;
+    enable_change(target, 9'h1FF, 1);
+    partner_start_ahead(2, target, 12);
+    for (int waited = 0; out_token_q[2].size() > 0; waited++) begin
+      if (waited > 1000) fail("bench: the partner of link 2 does not send its frames ahead");
+      wait_cycles(1);
+    end
+    if (release_seen > target - 5)
+      fail($sformatf("bench: the partner of link 2 sent its frames of step %0d after the release of step %0d", target, release_seen));
+    $display("partner of link 2 sent token %0d and its frames by cycle %0d, with step %0d released", target, cycle, release_seen);
+    wait_edge(target + 3);
+    cfg_expect(ENABLE_ACTIVE, 9'h1FF);
     finish_run();
   endtask
 
