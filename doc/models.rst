@@ -360,10 +360,11 @@ not yet known. Same configuration:
 
 A lane must stream the frames of step ``s`` only after step ``s`` has been
 released. This costs nothing at the edge beat of ``s+1``, which needs that
-release anyway. Bench scenario: ``enables_fast_partner``, a link enabled at
-``T`` whose partner releases ``T`` and sends token ``T`` and frames of step
-``T`` while the ETU is still at ``T-2``, with every frame delivered before
-edge ``T+1``.
+release anyway. Bench scenario: a link enabled at ``T`` whose partner
+releases ``T`` and sends token ``T`` and frames of step ``T`` while the ETU
+is still behind, with every frame delivered in step ``T`` and before edge
+``T+1``. The enables run of the testbench has such a partner on link 2, which
+sends with the ETU at step ``T-9`` (seed 6). No run starts one at ``T-2``.
 
 Frame buffer steps across a disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -249,10 +249,18 @@ the macros use ``tb/models``.
        barrier waits. Link 1 back and link 7 on with ``go`` ahead of the
        target and link 1's partner answering late. The local bit off and on
        again. A passed target, a cancel, ``go`` and ``cancel`` while not
-       armed. Frames from the cores for the disabled link.
+       armed. Frames from the cores for the disabled link. Then link 2 off,
+       and on again at a target ``T`` whose partner runs ahead: it sends
+       token ``T`` and 12 frames of step ``T`` at once (with step 85
+       released and ``T`` 94 on seed 6), and answers this chip's token
+       ``T`` with token ``T+1`` alone.
      - ``enable_armed``, ``enable_waiting``, ``STEP`` at the wait,
        ``ENABLE_ACTIVE`` before and after, no frame or token lost,
        ``local_inactive_link``, ``enable_passed``, ``control_refused``.
+       The frames sent ahead all arrive in step ``T``, although the lane
+       streams ``T-4`` and ``T-3``, whose tags are those of ``T`` and the
+       step before it, with them in the buffer and the link inactive. The
+       run fails unless they went out before the release of ``T-4``.
      - R4, R18, R19
    * - ``+test=errors +seed=7 +verilator+rand+reset+2 +verilator+seed+4``
      - A random start state. A partner that ignores credits while the local
@@ -391,10 +399,11 @@ taken.
 Results
 -------
 
-The runs were made with Verilator 5.046 on commit 31ea5ea, whose RTL is
-that of commit 1fd7ebb, with the macro models of ``tb/models`` and the cell
-models of ``tb/cells`` (``make bench``). The bench check of the sign-off run
-(``make function``) gives 9.1 s of simulation for the twelve runs together
+The runs were made with Verilator 5.046 on commit 4ccd1ff, whose RTL is
+that of commit 3d6b8cb, with the macro models of ``tb/models`` and the cell
+models of ``tb/cells`` (``make bench``). The bench check of the sign-off
+command (``make function``, run by the CI check on a clean clone of that
+commit) gives 9.5 s of simulation for the twelve runs together
 (``rtl_simulation_s``), against the budget of 40 s.
 
 .. list-table::
@@ -420,7 +429,7 @@ models of ``tb/cells`` (``make bench``). The bench check of the sign-off run
      - 19,537
    * - enables
      - pass
-     - 3,259
+     - 3,905
    * - errors
      - pass
      - 2,331
@@ -449,11 +458,12 @@ Coverage and mutants
 
 Both figures come from the sign-off command over the twelve runs of the bench,
 with no extra bench, no exclusion and no module kept from mutation. They were
-taken on commit 31ea5ea with ``make function SIGNOFF_THREADS=4``, which runs:
+taken on commit 4ccd1ff with ``make function SIGNOFF_THREADS=6``, in the CI
+check on a clean clone of that commit, which runs:
 
 .. code-block:: none
 
-   signoff run signoff/etu.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
+   signoff run signoff/etu.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +527,11 @@ link 5 only.
    * - ``etu_tb_ahead_kept.patch``
      - a link keeps its frames hidden until the partner's next token
      - workload, local output below 256 bits a cycle
+   * - ``etu_tb_ahead_lost.patch``
+     - the ahead flag is never set, since a link no longer sets it when it
+       takes a token
+     - enables, lane 1 delivers a frame of link 3 where the first frame of
+       step 94 of link 2, sent ahead, was due
    * - ``etu_tb_egress_tail.patch``
      - the egress queue writes every flit to entry 0
      - traffic, a frame on link 0 that differs from the one the core sent
@@ -542,7 +557,7 @@ link 5 only.
      - traffic, lane 2 delivers a frame of link 5 other than the one
        expected (the second frame of a step in place of its first)
 
-Every case fails as stated on commit 31ea5ea (``make bench-selftest``).
+Every case fails as stated on commit 4ccd1ff (``make bench-selftest``).
 
 Readings of the specification
 -----------------------------

@@ -58,7 +58,10 @@ in `runs/paths_hold-1b97918.txt`, clock trees in
 `runs/clock_tree_hold-1b97918.txt`, IR in `runs/ir_hold-1b97918.txt`, the
 swap stages in `runs/hold_hold-1b97918.txt`), unless the row names another
 run. The bench, coverage and mutant figures are the sign-off command's in
-that run, on commit 1b97918.
+that run, on commit 1b97918. `make function` gives the same figures on
+commit 4ccd1ff (in the CI check of a clean clone), whose enables run adds a
+link partner that sends a step's token and frames while this chip is nine
+steps behind (doc/verification.rst).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -107,7 +110,7 @@ every planted case failed as expected.
 
 Closed: specification, interface manual and integration notes; message and
 pipeline models; the full RTL at 12 design clocks; the testbench with twelve
-passing runs, a check of the link pins in every cycle, eight planted cases,
+passing runs, a check of the link pins in every cycle, nine planted cases,
 100% line and branch coverage and 30 of 30 mutants caught; constraints by
 mode; the flow from synthesis to GDS with scan insertion, phase groups by
 flop count, clock trees balanced from their muxes, routing, fill, a
@@ -126,7 +129,12 @@ SS +0.7 ps, the shift trees at FF 0.9 ps within 20 ps, the port registers
 3.0 ps within 30 ps, and the hold buffers 0.06 points under 8%. The shift
 IR checks average over the shift cycle, so the peak current of one shift
 edge is not measured. The two-chip cases of the enable and BIST faults
-were not simulated, since the bench models one chip.
+were not simulated, since the bench models one chip. The enables run as
+changed at commit 4ccd1ff passed the sign-off command's gate-level check on
+that commit's synthesized netlist, from three random starts and from all
+ones (runs/gatesim_synth-4ccd1ff.txt), but has not run on a final netlist:
+no layout of that commit was built, and the check's item for the final
+netlist failed for want of one.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. Changes after the freeze are
