@@ -8,18 +8,10 @@ and the bench run, model or flow run that covers it. Bench runs are named by
 their ``+test=`` argument (see the verification plan). Rows whose cover is
 marked "planned" name a run that does not exist yet.
 
-Rows that name run ``eco-f107ee6`` hold for release 1.0 as well: release run
-``release-f2e2bdb``, ``make signoff`` from a clean checkout of commit
-f2e2bdb, built the same final netlist and gave the same sign-off and
-project-check figures, and ran the same simulations of that netlist
-(runs/release.rst).
-
-Run ``hold-1b97918``, the layout of the head of main (runs/eco_balance.rst),
-signs off and meets the project's balance of the phase trees (functional
-trees within 16.3 ps, shift trees within 19.1 ps) and of clk_cfg's and
-clk_core's port registers (within 27.0 ps of their mean against 30 ps);
-release 1.0's port registers lie up to 39.4 ps from their mean, so
-``make clock-balance`` fails on that release.
+Rows that name run ``release-718e4f5`` cite ``make signoff`` from a clean
+checkout of commit 718e4f5, whose flow, constraints and RTL equal the head
+of main's, and the simulations and checks of its final netlist
+(runs/release.rst). That run signs off.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +88,10 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
      - medium
      - Capture control gates the functional clocks ahead of the muxes and
        passes exactly the programmed pulses once ``scan_en`` has settled.
-     - ``make capture-sim`` on the netlist of run ``eco-f107ee6`` (3
-       pulses, 4,030 flops changed, every flop matches the reference, first
+     - ``make capture-sim`` on the netlist of run ``release-718e4f5`` (3
+       pulses, 3,747 flops changed, every flop matches the reference, first
        pulse checked against the settling of ``scan_en``); ``make
-       capture-timing`` (+143.1 ps)
+       capture-timing`` (+186.1 ps)
    * - R10
      - The trunk band cannot carry all eight lanes.
      - high
@@ -126,13 +118,11 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
      - medium
      - True-capture multicycles only into SI pins; functional D paths keep the
        default edges in shift.
-     - shift SDC; sign-off timing in shift on run ``eco-f107ee6`` (ECO of
-       commit f107ee6, signed off at commit a24bc42): setup +216.7 ps at SS,
-       hold met at every corner (+3.1 ps at FF), at the configuration
-       inputs, on functional D paths and from the ``scan_in`` pins (an
-       HB4xp67 beside each first flop, with repeaters on wires over 100 um);
-       the SI paths that missed by 5.9 ps in run ``release-9cc91f3`` are met;
-       ``make hold-buffers`` 6.89% against 8%, 6.53% before the ECO
+     - shift SDC; sign-off timing in shift on run ``release-718e4f5``:
+       setup +137.7 ps at SS, hold met at every corner (+3.1 ps at FF), at the
+       configuration inputs, on functional D paths and from the ``scan_in``
+       pins (an HB4xp67 beside each first flop, with repeaters on wires over
+       100 um); ``make hold-buffers`` 7.94% against 8%
    * - R14
      - A clock gate whose enable ignores reset keeps a counter from resetting.
      - high
@@ -210,8 +200,8 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
        units in reset and ends with a core reset, gates open for BIST, and
        the shift hold is the last gate.
      - bench ``bist``; ``make bist-sim`` on the netlist of run
-       ``eco-f107ee6``, started from AXI4-Lite and from the pins, all ten
-       macros pass; ``make gatesim-selftest`` on the same netlist shows BIST
+       ``release-718e4f5``, started from AXI4-Lite and from the pins, all ten
+       macros pass; ``make gatesim-selftest`` on the netlist of run ``hold-1b97918`` shows BIST
        failing on planted stuck macros
    * - R27
      - Capture in the configuration domain depends on the divider's phase,
@@ -219,11 +209,11 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
      - medium
      - The integration notes require a known phase in test and bound the
        offset, which the SDC carries as inter-clock uncertainty.
-     - integration notes; func SDC; sign-off timing of run ``eco-f107ee6``
-       (signed off at commit a24bc42, SIGNOFF PASS): no path between the
-       clocks misses, and the mean clock arrival at clk_cfg's port registers
-       is 2.7 ps from clk_core's at SS (530.1 and 532.8 ps, ``make
-       clock-balance``); setup +4.6 ps at SS and hold +3.1 ps at FF are met
+     - integration notes; func SDC; sign-off timing of run
+       ``release-718e4f5``: no path between the clocks misses, and the mean
+       clock arrival at clk_cfg's port registers is 2.6 ps from clk_core's at
+       SS (543.3 and 540.7 ps, ``make clock-balance``); setup +0.7 ps at SS and
+       hold +3.1 ps at FF are met
    * - R28
      - One shift phase holds 44% of the instances, and the bands do not fit.
      - medium
@@ -231,25 +221,24 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
        bands recomputed at the first synthesis.
      - ``scan:phases`` of ``make flow-check``, which fails outside 5% and
        fails on the damaged database of ``make flow-check-selftest``;
-       run ``release-3d6b8cb``: 3,428, 3,235, 3,403 and 3,421 scan
+       run ``release-718e4f5``: 3,428, 3,235, 3,403 and 3,421 scan
        flops, within 4.1% of a quarter
    * - R29
      - IR drop exceeds the limit at the power that sign-off counts.
      - high
      - Macro clocks gated, M8 straps every 10 um per net, grid sized at
        placement.
-     - ``make ir-func`` 1.45% and ``make ir-shift`` 1.26% at 1.25 times on
-       run ``eco-f107ee6``, fed at the bumps (maps in runs/); sign-off ``ir``
-       passes with the bump sources, 2.18% against 2.4% (estimates,
+     - ``make ir-func`` 1.34% and ``make ir-shift`` 1.26% at 1.25 times on
+       run ``release-718e4f5``, fed at the bumps (maps in runs/); sign-off
+       ``ir`` passes with the bump sources, 2.20% against 2.4% (estimates,
        typical-only macro views)
    * - R30
      - Hold buffers and SLVT share rest on methods the plan did not state.
      - medium
      - SRAM clock offset built after the tree; synthesis maps to LVT only.
-     - ``make hold-buffers`` 6.89% of cell area against 8% on run
-       ``eco-f107ee6`` (6.53% before its ECO) and ``make slvt-share`` 0%;
-       the hold stage after the ECO's route adds 16 RVT cells, which are not
-       SLVT
+     - ``make hold-buffers`` 7.94% of cell area against 8% on run
+       ``release-718e4f5`` and ``make slvt-share`` 0%; the hold and trim
+       stages after the ECO's route swap cells to RVT, never to SLVT
    * - R31
      - ``cycles_per_record`` over a whole run reads the step rate, and eight
        stages were counted as eight cycles.
@@ -274,7 +263,7 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
      - The capture control has its own clock mux (``clk_core`` ahead of the
        gates, ``scan_clk3`` in shift) and its flops are left out of the
        chains; its state returns to idle while ``scan_en`` is high.
-     - ``make capture-sim`` on the netlist of run ``eco-f107ee6``
+     - ``make capture-sim`` on the netlist of run ``release-718e4f5``
    * - R34
      - A link enabled at ``T`` loses a faster partner's token ``T`` that
        arrives before the enable takes effect.
@@ -300,5 +289,5 @@ release 1.0's port registers lie up to 39.4 ps from their mean, so
      - medium
      - A capture-mode timing run of the project's own, with ``test_mode`` high,
        ``scan_en`` low and both functional clocks.
-     - ``make capture-timing`` on run ``eco-f107ee6`` (signed off at commit
-       a24bc42), SS and FF: worst enable slack +143.1 ps
+     - ``make capture-timing`` on run ``release-718e4f5``, SS and FF: worst
+       enable slack +186.1 ps

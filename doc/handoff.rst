@@ -178,8 +178,8 @@ What the models leave out:
 - Exact SRAM timing. The macros have a typical view only, so every arc
   through them is an estimate.
 - The block's paths between its own registers. Their margins are small:
-  hold +3.1 ps at FF and setup +4.6 ps at SS in func (sign-off of run
-  ``release-f2e2bdb``). A top that times the block flat, with its SPEF
+  hold +3.1 ps at FF and setup +0.7 ps at SS in func (sign-off of run
+  ``release-718e4f5``). A top that times the block flat, with its SPEF
   beside the top's own, reads these paths with the top's clock arrival and
   port drivers, and its hold can come out a few ps lower than the block's
   own sign-off. Such a run must check the block's internal hold as well;
@@ -318,7 +318,7 @@ Results
 layout of run ``route-c188119``, with ``FINAL_DB`` set to that run's database
 and ``VIEWS_DIR`` outside the flow's folder. Both passed, and every self-test
 case failed as expected. The table gives that run's figures; those of the
-layout signed off since follow it.
+signed-off layout follow it.
 
 .. list-table::
    :header-rows: 1
@@ -344,16 +344,14 @@ layout signed off since follow it.
    * - time
      - 2 min 40 s for ``make views views-check`` on 2 threads
 
-``make views`` and ``make views-check`` ran again inside release run
-``release-f2e2bdb`` (``make signoff`` from a clean checkout of commit
-f2e2bdb, SIGNOFF PASS), on the final layout of release 1.0, and passed:
-1,766 signal pin bits, 1,615 on the north edge (``link_in_reset`` among
-them), 114 west and 37 south; ``VDD`` 41 and ``VSS`` 40 shapes on M9; 1,768
-ports in the LEF abstract and in both Liberty models; 1,742
-clock-to-output tables compared, the longest 1,106.5 ps at SS and 588.9 ps
-at FF, and the closest fast to slow ratio 60%, ``clk_core`` to
-``test_bist_fail``, fall. The check's output equals that of run
-``eco-f107ee6`` apart from folder names. ``make
-views-selftest`` then ran in the same checkout on those views, and each of
-its five cases (pin order, missing pin, missing supply, same corner and
-driving cell) failed as expected (runs/gatesim_release-f2e2bdb.txt).
+``make views`` and ``make views-check`` ran again inside run
+``release-718e4f5`` (``make signoff`` from a clean checkout of commit
+718e4f5, SIGNOFF PASS), on the signed-off layout, and passed: 1,766 signal pin bits, 1,615 on the north edge, 114 west and 37 south;
+``VDD`` 41 and ``VSS`` 40 shapes on M9; 1,768 ports in the LEF abstract and
+in both Liberty models; 1,742 clock-to-output tables compared, the longest
+1,208.7 ps at SS and 630.7 ps at FF, and the closest fast to slow ratio
+60%, ``clk_core`` to ``test_bist_done``, fall.
+``make views-selftest`` was not run again on these views. Its last run was
+on the layout of run ``hold-1b97918``, where each of its five cases (pin
+order, missing pin, missing supply, same corner and driving cell) failed
+as expected.

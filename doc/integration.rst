@@ -7,8 +7,8 @@ its long edge to the north. The rules below must be kept by the chip around
 it. The step protocol is free of deadlock and loses no token or credit only
 under these rules.
 
-Figures marked with run ``release-f2e2bdb`` come from the layout of release
-1.0, which signs off (README, release notes), and those marked
+Figures marked with run ``release-718e4f5`` come from the signed-off
+layout of the head of main (README, runs/release.rst), and those marked
 ``route-c188119`` from the first routed layout.
 
 Clocks
@@ -50,10 +50,10 @@ its mux by a buffer chain so that it reaches the mux together with
 mux so that all five trees take the same time from their muxes. The top must
 therefore deliver both pins with the same arrival and build no offset between
 them. The insertion delay that the top's tree must balance against is given on
-the clock pins of the timing models. On run ``release-f2e2bdb`` the
-project's ``make clock-balance`` measured the five trees within 11.3 ps of
-each other at SS in func, and the five shift trees within 13.2 ps at SS and
-16.7 ps at FF, against its limit of 20 ps.
+the clock pins of the timing models. On run ``release-718e4f5`` the
+project's ``make clock-balance`` measured the five trees within 16.3 ps of
+each other at SS and 13.3 ps at FF in func, and the five shift trees within
+14.0 ps at SS and 19.1 ps at FF, against its limit of 20 ps.
 
 Port timing
 -----------
@@ -199,7 +199,7 @@ check feeds each rail at its own bumps, each taken on the M9 strap of its net
 nearest the bump centre, within the bump's 16 um pad.
 
 The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
-1.0 times. The figures of run ``release-f2e2bdb`` are:
+1.0 times. The figures of run ``release-718e4f5`` are:
 
 .. list-table::
    :header-rows: 1
@@ -208,21 +208,21 @@ The static IR drop limit is 3% of 0.7 V at 1.25 times the power, or 2.4% at
      - power and feeds
      - result
    * - ``make ir-func``
-     - 50.1 mW: ``clk_core`` and ``clk_cfg`` with the activity of the
+     - 51.5 mW: ``clk_core`` and ``clk_cfg`` with the activity of the
        testbench's workload run, bumps as 16 um pads on M9
-     - ``VDD`` 9.07 mV (1.30%), ``VSS`` 10.17 mV (1.45%) at 1.25 times
+     - ``VDD`` 9.23 mV (1.32%), ``VSS`` 9.38 mV (1.34%) at 1.25 times
    * - ``make ir-shift``
-     - 46.1 mW: the shift clocks, ``scan_in`` and every scan flop output at
+     - 46.4 mW: the shift clocks, ``scan_in`` and every scan flop output at
        0.5 a shift cycle, bumps as above
-     - ``VDD`` 7.80 mV (1.11%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
+     - ``VDD`` 7.83 mV (1.12%), ``VSS`` 8.82 mV (1.26%) at 1.25 times
    * - sign-off IR
      - sign-off's own power, fed at the bump centres on M9
-     - 15.3 mV (2.18%) at 1.0 times, against 2.4%
+     - 15.4 mV (2.20%) at 1.0 times, against 2.4%
 
 The drop maps of both modes are kept as ``runs/ir_func_map.png`` and
-``runs/ir_shift_map.png``. The worst drop lies on the ``VSS`` rail west of
-the frame buffers' middle columns in func, and at the frame buffer of link 0
-and the schedule bank in shift.
+``runs/ir_shift_map.png``. In func the worst drop lies on the ``VSS`` rail at
+(83.9, 75.1) um, between the frame buffers' columns, and in shift at the
+frame buffer of link 0 on ``VDD`` and at the schedule bank on ``VSS``.
 
 Every figure counts each ``fakeregfile_128x64`` at 3 mW and each
 ``fakeram_256x64`` at 4 mW, 32 mW in all, on top of the power of the cells.
@@ -271,7 +271,7 @@ timed against the shift clock of chain ``c``'s first flop and ``scan_out[c]``
 against that of its last, as the table below gives. A chain shifts from
 later to earlier phases only.
 
-.. list-table:: Chains of run ``release-3d6b8cb``
+.. list-table:: Chains of run ``release-718e4f5``
    :header-rows: 1
 
    * - chains
@@ -338,7 +338,7 @@ capture then runs as follows:
 
 The capture is timed as functional mode. The capture control's gate enables
 are timed by the project's capture-mode check (``make capture-timing``),
-which gave +143.1 ps of setup at SS on run ``release-f2e2bdb``. The settling
+which gave +186.1 ps of setup at SS on run ``release-718e4f5``. The settling
 of ``scan_en`` within the eight cycles is not timed. On that run sign-off's
 slew check finds no clock-gate pin over its limit of 320 ps; the first
 routed layout had the shift enable at up to 373 ps there.
@@ -360,7 +360,7 @@ with a core reset of every unit except the test controller. The result is
 read from ``BIST_STATUS`` (``busy``, ``done``, ``fail`` and the failing
 macros) or from the pins ``test_bist_done`` and ``test_bist_fail``, which hold
 it until the next start or core reset. ``test_bist_fail`` is valid while
-``test_bist_done`` is high. On run ``release-f2e2bdb`` BIST ended after 3,856
+``test_bist_done`` is high. On run ``release-718e4f5`` BIST ended after 3,856
 cycles from ``BIST_CONTROL`` and 3,854 from the pin, with ``BIST_STATUS`` at
 0x2. Before and after BIST the system must follow the BIST sequence below.
 
@@ -408,8 +408,8 @@ above included) and the SRAMs' derate, which the top must apply itself. The
 hand-off manual gives the details (Hand-off views, section Timing models).
 
 The models hold no path between the block's own registers, whose margins
-are small: hold +3.1 ps at FF and setup +4.6 ps at SS in func (run
-``release-f2e2bdb``). A flat timing run of the top, with the block's SPEF
+are small: hold +3.1 ps at FF and setup +0.7 ps at SS in func (run
+``release-718e4f5``). A flat timing run of the top, with the block's SPEF
 beside the top's, can read hold inside the block a few ps lower than the
 block's own sign-off, since its clock arrives through the top's tree and
 its ports see the top's drivers. Check the block's internal hold in that

@@ -126,26 +126,11 @@ ends with a non-zero status.
 After release 1.0
 -----------------
 
-The head of main mends three faults of release 1.0 (runs/rtl_repair.rst):
-an enable ``arm`` that meets the release of its own target is refused with
-``enable_passed``, ``link_in_reset`` follows the reset of the link layers
-one cycle later at both ends, and the phase groups hold 3,428, 3,235,
-3,403 and 3,421 scan flops, each within 5% of a quarter (3,765, 4,900,
-2,184 and 2,637 in release 1.0). Its first layout, run ``release-3d6b8cb``
-(runs/release.rst), failed sign-off's static drop on VDD (2.47% against
-2.4%) and clock-pin slew (131.2 ps at TT against 60 ps) and the project's
-clock balance. The ECO of the head of main, run on that layout's base route
-as run ``eco-7794d81`` (runs/eco_balance.rst), mends the drop (2.20%) and
-the slew (44.3 ps). On that ECO's route, the hold and trim stages of the
-head of main give run ``hold-1b97918``: SIGNOFF PASS, setup +0.7 ps at SS
-and hold +3.1 ps at FF, the functional trees within 16.3 ps, the shift
-trees within 19.1 ps and clk_core's port registers within 27.0 ps of their
-mean, so every project check passes and ``signoff/pending`` is empty. That
-layout was built in a clone, stage by stage, and not from a clean
-checkout. No tag names a
-layout of the head of main, so release 1.0 stays commit f2e2bdb. The earlier layouts of the
-head of main, runs ``release-6c40210`` and ``eco-486c297``
-(runs/eco_port.rst), were of the RTL before the repair.
+The head of main mends three faults of release 1.0 (runs/rtl_repair.rst)
+and brings clk_core's port registers within the specification's 30 ps.
+``make signoff`` from a clean checkout of commit 718e4f5 signs it off, in
+run ``release-718e4f5`` (README, runs/release.rst). No tag names that
+commit, so release 1.0 stays the release.
 
 Weaknesses
 ----------

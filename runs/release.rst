@@ -8,7 +8,102 @@ release 1.0; run ``release-9cc91f3`` is the earlier run, whose release
 verdict failed; run ``release-6c40210`` is a later one, with the ECO's
 branch split, on which the port registers missed the specification's
 30 ps by 0.8 ps; run ``release-3d6b8cb`` lays out the RTL repair of
-runs/rtl_repair.rst.
+runs/rtl_repair.rst; run ``release-718e4f5`` is the first clean run of the
+head of main's flow, and signs it off.
+
+Run release-718e4f5
+-------------------
+
+Run ``release-718e4f5`` is ``make signoff`` from a clean checkout of commit
+718e4f5: a fresh ``git clone`` into a folder of its own, an empty
+environment apart from ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE``, an empty
+``HOME``, and::
+
+    make signoff FLOW_THREADS=14
+
+It is the first clean run of the flow with all three stages after the
+route: the ECO, the hold stage and the trim stage, as ``make gds`` runs
+them. Its flow, constraints and RTL are those of commit 1b97918, whose
+layout had been built stage by stage in run ``hold-1b97918``
+(runs/eco_balance.rst); the testbench adds the enables run of commit
+4ccd1ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time
+   * - start
+     - 01:50:23
+     -
+   * - synthesis
+     - 01:52:26
+     - 2 min
+   * - floorplan, scan insertion, placement
+     - 01:58:08
+     - 6 min
+   * - clock trees
+     - 02:05:19
+     - 7 min
+   * - global route, with hold repair (2,376 buffers)
+     - 02:24:29
+     - 19 min
+   * - detailed route and fill (1 h 44 min, 29.8 GB peak)
+     - 04:08:32
+     - 1 h 44 min
+   * - ECO: extraction, edits, repair and detailed route (route 100 min,
+       32.8 GB peak)
+     - 06:08:39
+     - 2 h 00 min
+   * - hold stage
+     - 07:25:31
+     - 77 min
+   * - trim stage
+     - 07:27:02
+     - 2 min
+   * - finish and GDS
+     - 07:30:39
+     - 4 min
+   * - sign-off command and the project's checks, side by side
+     - 07:54:05
+     - 23 min
+
+The whole command took 363 minutes, 340 of them in the flow, and ended
+with exit status 0.
+
+Results (``runs/signoff_release-718e4f5.txt``,
+``runs/paths_release-718e4f5.txt``,
+``runs/clock_tree_release-718e4f5.txt``, ``runs/ir_release-718e4f5.txt``,
+``runs/hold_release-718e4f5.txt``): the sign-off command gave **SIGNOFF
+PASS**, 27 groups passing, gatesim among them with the twelve bench runs on
+the final netlist, the enables run of commit 4ccd1ff included. Every
+project check passed: flow-check, ir-func (1.34%), ir-shift (1.26%),
+slvt-share (0%), hold-buffers (7.94%), clock-balance (functional trees
+within 16.3 ps, shift trees within 19.1 ps, port registers within 27.0 ps
+of their mean), capture-timing (+186.1 ps), the scan, capture, BIST and
+four-state simulations of the final netlist, and the hand-off views with
+their check.
+
+The run repeats the layout of run ``hold-1b97918``:
+
+* the global route inserted the same 2,376 hold buffers, and the ECO's
+  own log reads the same figures before and after its route (setup -6.1 ps
+  at SS, TNS -61.3 ps, hold -16.2 ps at FF) as run ``eco-7794d81``;
+* every line of the hold and trim excerpt of run ``hold-1b97918`` stands
+  in this run's logs;
+* the path excerpts, the clock-tree summary and the IR excerpts equal
+  those of run ``hold-1b97918`` apart from their headers, the layout
+  picture is the same file, and ``runs/signoff.csv`` was written again
+  unchanged.
+
+So the layout that the stages built one by one in run ``hold-1b97918`` is
+what ``make signoff`` builds from a clean checkout. ``make
+gatesim-selftest`` and ``make views-selftest`` were not run on this
+layout. ``signoff run signoff/etu.toml -j 8 --release`` in the same
+checkout: from 08:30 to 08:52 UTC, gave **SIGNOFF PASS**, 28 groups
+passing (``runs/release_verdict_release-718e4f5.txt``). No tag names
+commit 718e4f5.
 
 Run release-3d6b8cb
 -------------------

@@ -242,6 +242,16 @@ with extracted parasitics. Overflow is the global-route total.
      - 0 (router); sign-off routing, drc, lvs and ir pass
      - 10,211.5
      - 65,962 (the final DEF without fill, decap and tap cells)
+   * - ``release-718e4f5``
+     - 12
+     - ``make signoff`` from a clean checkout of commit 718e4f5 on 14 threads: the flow with the ECO, hold and trim stages, sign-off (SIGNOFF PASS) and every project check; the same layout as ``hold-1b97918``
+     - +0.7
+     - 0
+     - +3.1 (FF); +4.8 (TT); +3.3 (SS)
+     - 0 at the base route
+     - 0 (router); sign-off routing, drc, lvs and ir pass
+     - 10,211.5
+     - 65,962 (the final DEF without fill, decap and tap cells)
 
 Records
 -------
@@ -274,6 +284,8 @@ Records
   (``runs/eco_estimates.rst``).
 * ``release-f2e2bdb``: ``make signoff`` from a clean checkout of commit
   f2e2bdb, release 1.0, and its release verdict (``runs/release.rst``).
+* ``release-718e4f5``: ``make signoff`` from a clean checkout of commit
+  718e4f5, which signs off the head of main (``runs/release.rst``).
 * ``release-3d6b8cb``: the RTL repair and the phase groups by flop count
   (``runs/rtl_repair.rst``, ``runs/release.rst``).
 * ``eco-3ee8794``, with three ECO runs of earlier commits stopped before

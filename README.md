@@ -11,83 +11,49 @@ active link has delivered. The block is one flat level, `etu`, in ASAP7 at
 1.0 GHz with ten SRAM macros, full scan on four staggered shift clocks, and
 memory BIST.
 
-![Routed ETU at 12 design clocks, run hold-1b97918 on the ECO route of run eco-7794d81 (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
+![Routed ETU at 12 design clocks, run release-718e4f5 (picture by flow/image.tcl and flow/image.py, `make flow-image-final`): the eight frame buffers in their link columns under the north pin edge, the schedule banks in the south-east corner, cells coloured by unit as the legend gives](runs/etu_route.png)
 
-**Head of main: three faults of release 1.0 mended; its layout signs off (SIGNOFF PASS) and passes every project check.** Commits
-db547d2 and 3d6b8cb mend three faults of release 1.0 (runs/rtl_repair.rst). An enable arm that
-met the release of its own target in the same cycle was armed and never
-took effect; it is now refused with `enable_passed`. `link_in_reset` rose a
-cycle before the link credit and valid registers were clear; it now follows
-the units' reset a cycle later. The shift clocks drove 28%, 36%, 16% and
-20% of the flops; the phase groups are now formed by flop count (3,428,
-3,235, 3,403 and 3,421 of 13,487), and `make flow-check` holds each to a
-quarter within 5%.
-
-The first layout of that RTL, run `release-3d6b8cb` (`make signoff` from a
-clean checkout of commit 3d6b8cb, runs/release.rst), failed sign-off's
-static drop on VDD (2.47% against 2.4%) and clock-pin slew (131.2 ps at TT
-against 60 ps) and the project's clock balance. The ECO of commit 7794d81,
-run on that layout's base route as run `eco-7794d81`, mends the drop
-(2.20%) and the slew (44.3 ps) as the ECO of commit 3ee8794 did, takes the
-barrier's useful skew out and splits high-fanout nets on its setup paths.
-After its route, the hold stage delays the clocks of the worst setup
-endpoints, chooses threshold swaps of clock-tree cells for both modes and
-both corners together and then for the port registers, and the trim stage
-mends the last hold paths at FF and SS. Run `hold-1b97918`, built from
-these stages on that ECO's route, signs off: SIGNOFF PASS with 27 groups
-passing (runs/signoff_hold-1b97918.txt, runs/eco_balance.rst), and every
-project check passes, the clock balance among them: the functional trees
-within 16.3 ps and the shift trees within 19.1 ps at SS and FF, against
-20 ps, and clk_core's port registers within 27.0 ps of their mean, against
-30 ps. The stages of this layout ran in a clone at commits 7794d81 (the
-ECO, whose scripts equal those of the head), e369ac3 (the hold stage, which
-differs from the head only in comments) and 1b97918 (trim, finish, GDS and
-sign-off); the release verdict (`signoff run signoff/etu.toml --release`)
-passes on it as built, but it was not rebuilt from a clean checkout, and
-no release tag names it.
-
-**Release 1.0** (tag `v1.0`, commit f2e2bdb, run `release-f2e2bdb`,
-doc/release.rst) stays the release. It signs off, misses the port-register
-target at 39.4 ps and has the three faults above.
+**The head of main is signed off.** `make signoff` from a clean checkout
+of commit 718e4f5, whose RTL, constraints and flow are the head's (run `release-718e4f5`, runs/release.rst) rebuilt the
+flow to GDS with the ECO, hold and trim stages, and gave SIGNOFF PASS with
+every project check passing. Release 1.0 (tag `v1.0`, commit f2e2bdb,
+doc/release.rst) is the latest tagged release. It misses the port-register
+target and has three faults that the head mends (runs/rtl_repair.rst).
 
 ## Targets and results
 
-The figures come from run `hold-1b97918` (sign-off excerpt in
-`runs/signoff_hold-1b97918.txt`, record in `runs/signoff.csv`, worst paths
-in `runs/paths_hold-1b97918.txt`, clock trees in
-`runs/clock_tree_hold-1b97918.txt`, IR in `runs/ir_hold-1b97918.txt`, the
-swap stages in `runs/hold_hold-1b97918.txt`), unless the row names another
-run. The bench, coverage and mutant figures are the sign-off command's in
-that run, on commit 1b97918. `make function` gives the same figures on
-commit 4ccd1ff (in the CI check of a clean clone), whose enables run adds a
-link partner that sends a step's token and frames while this chip is nine
-steps behind (doc/verification.rst).
+The figures come from run `release-718e4f5` (sign-off excerpt in
+`runs/signoff_release-718e4f5.txt`, record in `runs/signoff.csv`, worst
+paths in `runs/paths_release-718e4f5.txt`, clock trees in
+`runs/clock_tree_release-718e4f5.txt`, IR in `runs/ir_release-718e4f5.txt`,
+the hold and trim stages in `runs/hold_release-718e4f5.txt`). The bench,
+coverage and mutant figures are the sign-off command's in that run.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup at SS, func, 5% OCV | slack 0 or more | +0.7 ps (local_out_ready to u_barrier.edge_step_reg[29]); TT +123.5 ps, FF +188.1 ps | sign-off timing (runs/paths_hold-1b97918.txt) | met |
+| setup at SS, func, 5% OCV | slack 0 or more | +0.7 ps (local_out_ready to u_barrier.edge_step_reg[29]); TT +123.5 ps, FF +188.1 ps | sign-off timing (runs/paths_release-718e4f5.txt) | met |
 | hold, func | slack 0 or more | FF +3.1 ps (to the SI pin of u_local_out.gen_lane[1].u_queue.entry_0[38]), TT +4.8 ps, SS +3.3 ps | sign-off timing | met |
 | setup and hold, shift | slack 0 or more | setup +137.7 ps at SS; hold +3.1 ps at FF, +3.3 ps at SS | sign-off timing | met |
 | slew and capacitance | 320 ps, Liberty caps | the electrical group passes, 13 of 13 items | sign-off electrical | met |
-| clock-pin slew | at most 60 ps at TT | 44.3 ps; 131.2 ps in run release-3d6b8cb | sign-off clocks, 22 of 22 items | met |
+| clock-pin slew | at most 60 ps at TT | 44.3 ps | sign-off clocks, 22 of 22 items | met |
 | routing, DRC, LVS | no marker beyond a stock block's | routing 6 of 6, drc 3 of 3 and lvs 7 of 7 items pass; 0 router violations | sign-off routing, drc, lvs | met |
-| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.20% (15.4 mV, at the frame buffer of link 0), VSS 1.93%; 2.47% in run release-3d6b8cb | sign-off ir | met |
-| static IR drop, func | 3% at 1.25 times | VDD 1.32%, VSS 1.34% (runs/ir_func_map.png is of release 1.0) | `make ir-func` | met, estimate |
-| static IR drop, shift | 3% at 1.25 times | VDD 1.12%, VSS 1.26% | `make ir-shift` | met, estimate |
+| static IR drop, sign-off | 2.4% at 1.0 times | VDD 2.20% (15.4 mV, at the frame buffer of link 0), VSS 1.93% | sign-off ir | met |
+| static IR drop, func | 3% at 1.25 times | VDD 1.32%, VSS 1.34% (map in runs/ir_func_map.png) | `make ir-func` | met, estimate |
+| static IR drop, shift | 3% at 1.25 times | VDD 1.12%, VSS 1.26% (map in runs/ir_shift_map.png) | `make ir-shift` | met, estimate |
 | utilization at the floorplan | 52% | 51.87% | `make flow-check` | met |
 | SLVT cells | at most 35% | 0% | `make slvt-share` | met |
 | hold buffers | under 8% of cell area | 7.94% | `make hold-buffers` | met |
-| shift clocks | each a quarter of the scan flops within 5% | 3,428, 3,235, 3,403 and 3,421 of 13,487 (+1.7%, -4.1%, +0.9%, +1.5%); release 1.0: 3,765, 4,900, 2,184 and 2,637 | `make flow-check` | met |
+| shift clocks | each a quarter of the scan flops within 5% | 3,428, 3,235, 3,403 and 3,421 of 13,487 (+1.7%, -4.1%, +0.9%, +1.5%) | `make flow-check` | met |
 | scan chains | within 5% | 16 chains of 842 and 843 flops | `make flow-check` | met |
 | capture, BIST, four-state, final netlist | as the reference | capture 13,487 flops match; BIST of ten macros from AXI4-Lite and pins; 38 control outputs known | `make capture-sim`, `bist-sim`, `four-state` | met |
 | scan shift, final netlist | every chain | 0011 flush and a random pattern through all 16 chains, 26,974 bits | `make scan-sim` | met |
 | capture-mode timing | gate enables met | +186.1 ps | `make capture-timing` | met |
-| phase trees and clk_cfg | within 20 ps in both modes | func 16.3 ps at SS, 13.3 ps at FF; shift 14.0 ps at SS, 19.1 ps at FF (27.1 ps in run release-3d6b8cb) | `make clock-balance` | met |
-| port registers | within 30 ps of the mean (sign-off: 50 ps) | 27.0 ps at SS (u_local_in.gen_lane[1].u_lane.odd_count[1]), 22.1 ps at FF; sign-off's port skew 28.3 ps; 37.2 ps in run hold-732b65a, 39.4 ps in release 1.0 | `make clock-balance`, sign-off clocks | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_hold-1b97918.txt) | `signoff run` | met |
-| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups, on this layout as built at commit a73130b (runs/release_verdict_hold-1b97918.txt); no release, since the layout was not rebuilt from a clean checkout | `signoff run --release` | met on the layout as built |
-| global route overflow | 0 | 0 at the base route | release-3d6b8cb, global route | met |
-| setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | release-3d6b8cb, clock trees | met |
+| phase trees and clk_cfg | within 20 ps in both modes | func 16.3 ps at SS, 13.3 ps at FF; shift 14.0 ps at SS, 19.1 ps at FF | `make clock-balance` | met |
+| port registers | within 30 ps of the mean (sign-off: 50 ps) | 27.0 ps at SS (u_local_in.gen_lane[1].u_lane.odd_count[1]), 22.1 ps at FF; sign-off's port skew 28.3 ps | `make clock-balance`, sign-off clocks | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups (runs/signoff_release-718e4f5.txt) | `signoff run` | met |
+| release verdict | SIGNOFF PASS, nothing open | SIGNOFF PASS, 28 groups (runs/release_verdict_release-718e4f5.txt); no tag names commit 718e4f5 | `signoff run --release` | met |
+| global route overflow | 0 | 0 at the base route | the flow, global route | met |
+| setup after the clock tree | +20 ps at SS | +29.5 ps (the flow's figure after the tree step's repair) | the flow, clock trees | met |
 | token latency | at most 8 cycles | 8 | bench `latency` | met |
 | schedule rate | one record per 4 cycles | 4.000 | bench `workload` | met |
 | local input and output | 256 bits a cycle | 256.0 and 256.0 | bench `workload` | met |
@@ -100,11 +66,8 @@ steps behind (doc/verification.rst).
 Every power and IR figure rests on the macro power estimates of the
 specification and on typical-only macro views, so it is an estimate. The
 scan, capture, BIST and four-state simulations ran on the final netlist of
-run `hold-1b97918`, and the hand-off views were built from it and checked
-(`make views-check`), inside that run. `make gatesim-selftest` and `make
-views-selftest` ran on this layout afterwards in the same clone at commit
-a73130b (which changes only `signoff/pending` and `runs/signoff.csv`):
-every planted case failed as expected.
+run `release-718e4f5`, and the hand-off views were built from it and
+checked (`make views-check`), inside that run.
 
 ## Status
 
@@ -116,30 +79,21 @@ mode; the flow from synthesis to GDS with scan insertion, phase groups by
 flop count, clock trees balanced from their muxes, routing, fill, a
 scripted ECO stage, a hold stage after its route that delays the clocks of
 the worst setup endpoints and balances the clock trees of both modes and
-the port registers by threshold swaps, and a trim stage after it; the
-functional and shift trees within 20 ps and the port registers within
-30 ps; sign-off in func and shift; the hold-buffer share, IR drop in both modes with maps; the scan,
-capture, BIST and four-state simulations of the final netlist; the hand-off
-views; release 1.0.
+the port registers by threshold swaps, and a trim stage after it; sign-off
+in func and shift with every project check; the scan, capture, BIST and
+four-state simulations of the final netlist; the hand-off views.
 
-Open: nothing in `signoff/pending`. The layout of run `hold-1b97918` was
-not rebuilt from a clean checkout (its stages ran in a clone at the commits
-named above), so no release tag names it. Its margins are thin: setup at
-SS +0.7 ps, the shift trees at FF 0.9 ps within 20 ps, the port registers
+Open: nothing in `signoff/pending`. The margins are thin: setup at SS
++0.7 ps, the shift trees at FF 0.9 ps within 20 ps, the port registers
 3.0 ps within 30 ps, and the hold buffers 0.06 points under 8%. The shift
 IR checks average over the shift cycle, so the peak current of one shift
 edge is not measured. The two-chip cases of the enable and BIST faults
-were not simulated, since the bench models one chip. The enables run as
-changed at commit 4ccd1ff passed the sign-off command's gate-level check on
-that commit's synthesized netlist, from three random starts and from all
-ones (runs/gatesim_synth-4ccd1ff.txt), but has not run on a final netlist:
-no layout of that commit was built, and the check's item for the final
-netlist failed for want of one.
+were not simulated, since the bench models one chip.
 
 RTL is frozen (specification, RTL freeze), with a core of 245.376 x
 98.280 um and a die of 247.536 x 100.440 um. Changes after the freeze are
-the enable fix of commit 8e57cd1, for sign-off's setup report, and the
-three repairs of commits db547d2 and 3d6b8cb.
+the enable fix of commit 8e57cd1 and the three repairs of commits db547d2
+and 3d6b8cb.
 
 ## Tools
 
@@ -168,13 +122,11 @@ Each check has a self-test that must see it fail on a bad input
 (`checks-selftest`, `scan-sim-selftest`, `gatesim-selftest`,
 `views-selftest`, `flow-check-selftest`). `build/` may be a link to a folder
 elsewhere. Each flow stage is redone when the content of its inputs changes.
-Detailed routing took 1 h 47 min and 30.4 GB on 14 threads in run
-`release-3d6b8cb`, whose flow took 225 minutes; the ECO's route took 2 h
-04 min and 32.7 GB in run `eco-3ee8794` and 1 h 47 min in run
-`eco-4a0429f` and 1 h 46 min in run `eco-7794d81`; the hold stage took 72
-minutes on 8 threads in run `hold-1b97918`. `make
-signoff SIGNOFF_FLOW=` signs off the layout as built, without asking
-whether the flow's inputs changed.
+In run `release-718e4f5` on 14 threads the flow took 340 minutes, of
+which detailed routing took 1 h 44 min (29.8 GB peak), the ECO 2 h 00 min
+(32.8 GB peak) and the hold stage 77 min, and sign-off with the project's
+checks 23 minutes more. `make signoff SIGNOFF_FLOW=` signs
+off the layout as built, without asking whether the flow's inputs changed.
 
 ## Documents
 
